@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan, after the first layout pass, added R12 to R17. Each
 finding below comes with the case that fails, and the plan now carries its fix.
 The last two columns name the test or run that covers the finding and what
 it gives now. Open items are also listed in ``signoff/pending``.
@@ -45,9 +46,10 @@ it gives now. Open items are also listed in ``signoff/pending``.
      - Source page 7 ends at beat 99 and its lane waits for ever; a lost tlast
        shifts the pairing of the streams for good; an over-long compressed
        page leaves its lane waiting for word 513.
-     - A source run of N beats is ceil(N/256) pages, each taking a compressed
-       page. Compressed pages end at tlast only. The top aborts the lane of a
-       framed-out page and the framing code outranks lane errors.
+     - A source run of N beats is one page up to 256 beats and floor(N/256)
+       pages beyond (R12), each taking a compressed page. Compressed pages end
+       at tlast only. The top aborts the lane of a framed-out page and the
+       framing code outranks lane errors.
      - Testbench run ``framing``: early tlast, lost tlast, over-long source
        page, over-long compressed page and bad tkeep, each followed by good
        pages that must pass with the right tags.
@@ -126,3 +128,76 @@ it gives now. Open items are also listed in ``signoff/pending``.
      - Those cases are dropped from the error table and the RTL.
      - Mutants and coverage of ``signoff run``.
      - coverage 100%, mutants within the bars
+   * - R12
+     - serious
+     - Source page k has one beat too many (tlast on beat 256). Counted as
+       ceil(257/256) = 2 pages, it takes two compressed pages where the
+       compressor sent one, and every later page is checked against the
+       wrong compressed page. If page k was the last, the second page holds
+       a lane for a compressed page that never comes.
+     - A run is one page up to 256 beats and floor(N/256) pages beyond. A
+       later page of a run exists only at its 256th beat, and beats after the
+       last whole page are dropped. Specification, model and top RTL changed.
+     - Testbench run ``framing``: runs of 257, 300, 511, 512 and 600 beats,
+       each followed by good pages, PAGES_IN read inside a long run, and a
+       long run as the last page before a pause; model tests for 1 to 773
+       beats.
+     - fixed; passes on RTL
+   * - R13
+     - serious
+     - The top aborts lane 0 for page n just as the lane reports. If the abort
+       reached the lane after page n+1's first beat, page n+1 would report
+       code 0, a pass, without being checked.
+     - Each page gets exactly one report from its lane. The abort decided
+       last reaches the lane three cycles before the next page's first beat
+       can, and the lane now also counts as busy while an abort to it is on
+       its way. An assertion in the top checks the order.
+     - Testbench run ``races``: with one lane enabled, a lost tlast and a late
+       bad tkeep swept 24 cycles either side of the lane's finish, each
+       followed by a failing page.
+     - already handled; the guard and the assertion were added
+   * - R14
+     - moderate
+     - A core reset comes while the source stream is pages ahead of the
+       compressed stream. A sender that carries on with its page leaves the
+       streams mispaired for good.
+     - A core reset restarts the pairing. Both senders must be reset or
+       flushed with the core and resume at the first beat of a page. The
+       specification says so.
+     - Testbench run ``core_reset``: resets with the source stream 2 and 4
+       pages ahead and the compressed stream 2 pages ahead, then four pages
+       that must pass.
+     - settled in the specification; passes on RTL
+   * - R15
+     - moderate
+     - A page's first compressed word has BTYPE 11 and its last beat a bad
+       tkeep. If the lane's early result word left before the page's end,
+       the code would depend on res_ready.
+     - A result word leaves only when its lane has reported and both streams
+       have passed the page's end, so the framing code always wins, at
+       offset 0.
+     - Testbench run ``races``, with res_ready high throughout.
+     - already handled; passes on RTL
+   * - R16
+     - moderate
+     - A counter read in the first ring cycle after a ring reset alone. If
+       the mirrors were cleared by the ring reset, the read would return zero
+       while the core still counts three failures.
+     - The mirrors are cleared by the core reset, through a reset
+       synchronizer of their own in the ``ring_clk`` domain, and keep their
+       counts through a ring reset.
+     - Testbench runs ``ring_reset`` (every counter read in the first cycle
+       after a ring reset and 20 cycles later) and ``core_reset``.
+     - fixed; the earlier RTL also passed, because its mirrors refilled
+       before a read could return
+   * - R17
+     - minor
+     - A ring reset lands between the command and the data word that this
+       node forwards to a node downstream, which then holds a command
+       without data.
+     - A first-flagged word always starts a new request and drops one
+       without its data. The specification now says that a reset can cut a
+       request, which is then lost as a whole and must be repeated.
+     - Testbench run ``ring_reset``: 32 cut requests, to this node and
+       beyond, checked on the ring and in every register.
+     - already handled in the RTL; the specification was corrected

@@ -153,8 +153,11 @@ Results use a valid/ready handshake, 64 bits, in the ``clk`` domain.
      - reserved
      - 0
 
-There is one result word for every page, in page order. Once ``res_valid`` is
-high it stays high, with ``res_data`` unchanged, until ``res_ready`` is seen.
+There is one result word for every page, in page order. A page's word is sent
+only when its lane has reported and both streams have passed the end of the
+page, so a framing fault found late in either stream still decides the code,
+whatever ``res_ready`` did before. Once ``res_valid`` is high it stays high,
+with ``res_data`` unchanged, until ``res_ready`` is seen.
 
 The offset counts output bytes. For a data mismatch it is the position of the
 first byte that differs. For any other lane error it is the output position
@@ -296,12 +299,20 @@ Framing
 -------
 
 The top counts source beats. A run of *N* source beats up to and including a
-beat with ``src_tlast`` is ``ceil(N / 256)`` pages. Beats 256k to 256k + 255
-of the run form page *k* of the run, and its tag is ``src_tuser`` of beat 256k.
-Every page of the run fails, with ``8'h92`` if it has 256 beats and ``8'h91``
-if it has fewer, except when the run is exactly 256 beats. Each of these pages
-takes one compressed page, so the pairing of the two streams is kept: a lost
-``src_tlast`` costs two pages, and an early one costs one.
+beat with ``src_tlast`` is one page when *N* is 256 or less, and
+``floor(N / 256)`` pages when it is longer. Beats 256k to 256k + 255 of the run
+form page *k* of the run, and its tag is ``src_tuser`` of beat 256k. Beats
+after the run's last whole page are taken, with ``src_tready`` high, and
+dropped. Every page of the run
+fails, with ``8'h92`` if it has 256 beats and ``8'h91`` if it has fewer, except
+when the run is exactly 256 beats. Each of these pages takes one compressed
+page, so the pairing of the two streams is kept: a lost ``src_tlast`` costs two
+pages, and an early or a late one costs one.
+
+Page *k* of a run, for *k* of 1 or more, exists only once its 256th beat
+arrives. It takes its queue entry and compressed page then, and counts in
+``PAGES_IN`` then. Until that beat its earlier beats are taken and dropped,
+and ``src_tready`` stays high for them.
 
 A compressed page ends at its ``cmp_tlast``. Beats after the 512th of a page
 are taken and dropped, and the page fails with ``8'h93``. A page whose
@@ -319,7 +330,8 @@ Dispatch and flow control
 Pages are dispatched in page order. Each page goes to the lowest-numbered lane
 that is free and enabled in the core's copy of ``CONTROL``, and takes an entry
 of the eight-entry order queue. A lane is free once its previous page has
-reported to its queue entry and both streams have passed the end of that page.
+reported to its queue entry, both streams have passed the end of that page, and
+an abort sent for that page has reached the lane.
 Dispatch waits while the engine is disabled, no enabled lane is free, or the
 queue is full. A page may be dispatched before its first beat arrives.
 
@@ -428,7 +440,8 @@ are forwarded unchanged.
      - ``PAGES_IN``
      - read
      - 0
-     - pages whose first source beat was accepted
+     - source pages taken, each counted at its first beat (see Framing for
+       the later pages of a long run)
    * - ``8'h03``
      - ``PAGES_PASSED``
      - read
@@ -455,7 +468,7 @@ cleared by the core reset, and are copied together into ring-domain mirrors by
 a repeating snapshot, so the values that one read sees were taken in one
 ``clk`` cycle. A counter that increments in the cycle the snapshot is taken
 shows the increment in the next snapshot. A snapshot is at most 12
-``ring_clk`` cycles old when read.
+``ring_clk`` cycles old when read, except after a ring reset (see Resets).
 
 ``CONTROL`` lives in the ring domain and is copied to the core by a repeating
 handshake. A write reaches dispatch at most 12 ``ring_clk`` cycles after the
@@ -476,14 +489,32 @@ sent, clears ``res_valid``, the counters and the lanes, and keeps
 disabled until the first copy from the ring domain lands, at most 12
 ``ring_clk`` cycles plus 4 ``clk`` cycles after the release, so both
 ``tready`` stay low until then and the first page already sees the kept lane
-mask. The upstream compressors must be reset with the core, so that each
-stream starts with a new page.
+mask. A core reset restarts the pairing of the two streams: the first source
+page and the first compressed page after the release are paired. Both senders
+must be reset or flushed with the core and resume at the first beat of a page.
+A sender that carries on with a page it had begun leaves the two streams
+mispaired, and every later page fails, until the next core reset.
 
 A ring reset (``ring_rst_n`` low) restores ``CONTROL`` to its reset value,
 drops every ring word that arrives while it is asserted (``ring_out_valid``
-low), and leaves pages in flight alone. After its release the node drops words
-until the next word with the first flag, so only whole requests are lost. The
-core keeps its copy of ``CONTROL`` until the copy of the restored value lands.
+low), and leaves pages in flight and the counters alone. After its release the
+node drops words until the next word with the first flag, so a data word is
+never taken as a command. The core keeps its copy of ``CONTROL`` until the
+copy of the restored value lands.
+
+A ring reset can cut a request in two. When it is asserted after a node has
+forwarded a command word and before the data word, the command goes on down
+the ring without its data. A word with the first flag always starts a new
+request, and a node that holds a command without its data word drops it (see
+Register ring), so the request is lost as a whole and no register is written
+with a command word. The ring master must repeat a request whose answer does
+not come back.
+
+The counter mirrors are cleared by the core reset, which reaches the
+``ring_clk`` domain through a reset synchronizer of its own, and not by the
+ring reset. A counter read in the first cycle after a ring reset therefore
+returns the count of the last snapshot taken before the reset. Snapshots
+resume within 12 ``ring_clk`` cycles of the release.
 
 When resets meet
 ----------------
@@ -493,7 +524,10 @@ When resets meet
 - A counter increment and a snapshot in the same cycle: the snapshot holds the
   value before the increment.
 - A lane that finishes in the cycle the top aborts it: the framing code is
-  reported, and the lane returns to idle either way.
+  reported, and the lane returns to idle either way. The lane reports that
+  page once, and it is free for the next page only after its report has
+  reached the page's entry and the abort has reached the lane, so a late
+  abort never meets the next page.
 - A queue entry written while the head entry is sent: the entries are separate,
   and a result word is sent no earlier than the cycle after its entry is
   complete.
@@ -611,4 +645,7 @@ tail of an aborted or finished page is lost harmlessly. After its ``res_valid``
 the lane sends no ``cmp_credit`` until it has consumed a transfer of its next
 page, and the top starts every page with four credits again.
 The top sends no beat of a new page to a lane before the ``res_valid`` of its
-previous page has arrived.
+previous page has arrived, nor before an ``abort`` that it sent for the
+previous page has reached the lane. An abort that reaches an idle lane is
+ignored, so a lane that finished just before its abort arrived still reports
+its page exactly once.

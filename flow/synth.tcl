@@ -26,12 +26,12 @@ foreach pattern $synth_dont_use {
 # A hardened block is elaborated alone for its ports, then emptied, so that the
 # parent's elaboration links to it instead of flattening its RTL.
 if {$synth_black_box ne ""} {
-  read_slang --threads 1 --top $synth_black_box {*}$::env(BLACK_BOX_RTL)
+  read_slang --threads 1 --ignore-assertions --top $synth_black_box {*}$::env(BLACK_BOX_RTL)
   blackbox $synth_black_box
 }
 
 # ELABORATION
-read_slang --threads 1 --top $design {*}$::env(RTL)
+read_slang --threads 1 --ignore-assertions --top $design {*}$::env(RTL)
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS

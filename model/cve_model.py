@@ -327,11 +327,12 @@ def split_source_stream(beats):
         if len(run) == SOURCE_BEATS:
             data = b"".join(tdata.to_bytes(16, "little") for tdata, _, _ in run)
             pages.append((run[0][2], 0, data))
+        elif len(run) < SOURCE_BEATS:
+            pages.append((run[0][2], SOURCE_SHORT, None))
         else:
-            for start in range(0, len(run), SOURCE_BEATS):
-                part = run[start:start + SOURCE_BEATS]
-                code = SOURCE_LONG if len(part) == SOURCE_BEATS else SOURCE_SHORT
-                pages.append((part[0][2], code, None))
+            # Only whole pages of a long run count, and the beats after the last are dropped
+            for start in range(0, len(run) - SOURCE_BEATS + 1, SOURCE_BEATS):
+                pages.append((run[start][2], SOURCE_LONG, None))
         run = []
     if run:
         raise ValueError(f"source stream ends with {len(run)} beats and no tlast")

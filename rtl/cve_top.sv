@@ -39,6 +39,7 @@ module cve_top #(
   // RESETS
   logic       core_rst_n;
   logic       ring_reset_n;
+  logic       mirror_rst_n;      // core reset in the ring domain
   logic [3:0] lane_rst_n;
 
   cve_reset_sync u_core_reset (
@@ -53,6 +54,14 @@ module cve_top #(
     .reset_in_n  (ring_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (ring_reset_n)
+  );
+
+  // The counter mirrors clear with the core and keep their counts through a ring reset
+  cve_reset_sync u_mirror_reset (
+    .clk         (ring_clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (mirror_rst_n)
   );
 
   // One register per lane, placed next to it
@@ -145,6 +154,7 @@ module cve_top #(
   logic [3:0]       source_started;
   logic [3:0]       lane_stop;
   logic [3:0]       abort_request;
+  logic [3:0]       lane_abort;
   logic [3:0]       lane_result_valid;
   logic [3:0][7:0]  lane_result_code;
   logic [3:0][12:0] lane_result_offset;
@@ -174,6 +184,7 @@ module cve_top #(
     .source_started        (source_started),
     .lane_stop             (lane_stop),
     .lane_abort            (abort_request),
+    .abort_at_lane         (lane_abort),
     .lane_result_valid     (lane_result_valid),
     .lane_result_code      (lane_result_code),
     .lane_result_offset    (lane_result_offset),
@@ -205,7 +216,6 @@ module cve_top #(
   logic [3:0]        lane_cmp_last;
   logic [3:0][3:0]   lane_cmp_count;
   logic [3:0][127:0] lane_cmp_data;
-  logic [3:0]        lane_abort;
   logic [3:0]        lane_cmp_credit;
 
   cve_top_staging u_staging0 (
@@ -441,14 +451,52 @@ module cve_top #(
   cve_top_snapshot #(
     .WIDTH (248)
   ) u_snapshot (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_reset_n),
-    .scan_en    (scan_en),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .ring_clk     (ring_clk),
+    .mirror_rst_n (mirror_rst_n),
+    .ring_rst_n   (ring_reset_n),
+    .scan_en      (scan_en),
     .counters   ({lane_pages, last_failure, pages_failed, pages_passed, pages_in}),
-    .mirror     ({mirror_lane_pages, mirror_last_failure, mirror_pages_failed, mirror_pages_passed, mirror_pages_in})
+    .mirror       ({mirror_lane_pages, mirror_last_failure, mirror_pages_failed, mirror_pages_passed, mirror_pages_in})
   );
+
+  // LANE ORDER CHECK
+  // Pages counted per lane where their first beat is sent and where it reaches the
+  // lane. An abort keeps the count from the cycle it was decided until it reaches
+  // the lane, and must get there before the first beat of any later page.
+  logic [3:0][1:0] pages_sent;
+  logic [3:0][1:0] pages_sent_before;
+  logic [3:0][1:0] abort_page;
+  logic [3:0][1:0] pages_at_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_order_check
+    logic       first_at_lane;
+    logic [1:0] pages_now;
+
+    assign first_at_lane = lane_src_valid[lane] && lane_src_first;
+    assign pages_now     = pages_at_lane[lane] + 2'(first_at_lane);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        pages_sent[lane]        <= '0;
+        pages_sent_before[lane] <= '0;
+        abort_page[lane]        <= '0;
+        pages_at_lane[lane]     <= '0;
+      end else begin
+        pages_sent[lane]        <= pages_sent[lane] + 2'(source_lane_valid[lane] && source_first);
+        pages_sent_before[lane] <= pages_sent[lane];
+        if (abort_request[lane])
+          abort_page[lane] <= pages_sent_before[lane];
+        pages_at_lane[lane]     <= pages_at_lane[lane] + 2'(first_at_lane);
+      end
+    end
+
+    // Unknown state before the first core reset is not flagged
+    always @(posedge clk)
+      if (core_rst_n)
+        assert ((lane_abort[lane] && abort_page[lane] != pages_now) !== 1'b1);
+  end
 
   // RING NODE
   cve_top_ring_node #(

@@ -24,6 +24,7 @@ module cve_top_order_queue (
   output logic [3:0]       source_started,        // the page's first source beat was sent
   output logic [3:0]       lane_stop,             // result arrived or abort sent, one cycle
   output logic [3:0]       lane_abort,
+  input  logic [3:0]       abort_at_lane,         // abort in the lane-facing register
 
   input  logic [3:0]       lane_result_valid,
   input  logic [3:0][7:0]  lane_result_code,
@@ -89,18 +90,21 @@ module cve_top_order_queue (
 
   logic [7:0]       entry_complete;
   logic [7:0]       entry_live;          // the lane still works on the page
+  logic [7:0]       entry_unreported;
   logic [7:0]       entry_abort;
   logic [7:0][3:0]  entry_lane_select;
 
   // DISPATCH
-  // Lowest-numbered free lane that CONTROL enables.
+  // Lowest-numbered free lane that CONTROL enables. A lane stays busy until an
+  // abort sent for its page has reached it. The lane may report that page just
+  // before, and a late abort must never meet the next page's first beat.
   logic [3:0] lane_busy;
   logic [3:0] lane_free;
   logic       dispatch;
   logic [1:0] dispatch_lane;
 
   always_comb begin
-    lane_busy = '0;
+    lane_busy = lane_abort | abort_at_lane;
     for (int e = 0; e < 8; e++)
       if (entry_valid[e] && !entry_complete[e])
         lane_busy = lane_busy | entry_lane_select[e];
@@ -156,6 +160,7 @@ module cve_top_order_queue (
     assign entry_lane_select[e] = 4'b0001 << lane;
     assign entry_complete[e]    = source_done && compressed_done && lane_done;
     assign entry_live[e]        = valid && !lane_done && !abort_sent;
+    assign entry_unreported[e]  = valid && !lane_done;
     assign entry_abort[e]       = entry_live[e] && first_sent
                                   && (source_framing_code != 2'd0 || compressed_framing_code != 2'd0);
 
@@ -300,6 +305,22 @@ module cve_top_order_queue (
   end
 
   assign lane_stop = result_valid | lane_abort;
+
+  // One page per lane waits for its report, so results and aborts find their entry
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
+    logic [7:0] unreported_here;
+
+    always_comb begin
+      unreported_here = '0;
+      for (int e = 0; e < 8; e++)
+        unreported_here[e] = entry_unreported[e] && entry_lane[e] == 2'(lane);
+    end
+
+    // Unknown state before the first core reset is not flagged
+    always @(posedge clk)
+      if (rst_n)
+        assert (((unreported_here & (unreported_here - 8'd1)) != 8'd0) !== 1'b1);
+  end
 
   // HEAD ENTRY
   // A framing code outranks the lane's result and reports offset 0.

@@ -5,7 +5,8 @@ module cve_top_snapshot #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             ring_clk,
-  input  logic             ring_rst_n,
+  input  logic             mirror_rst_n,     // core reset in the ring domain
+  input  logic             ring_rst_n,       // holds the rounds
   input  logic             scan_en,
 
   input  logic [WIDTH-1:0] counters,
@@ -58,23 +59,26 @@ module cve_top_snapshot #(
   end
 
   // RING SIDE
+  // The core reset clears this side too, so both toggles restart together. A
+  // ring reset only holds the request and the mirror, and a round that it
+  // interrupts is completed after the release.
   logic acknowledge_seen;
   logic copy;
-  logic ring_reset;
+  logic mirror_reset;
   logic mirror_clk;
 
   cve_sync u_acknowledge_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (mirror_rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );
 
-  assign copy       = acknowledge_seen == request;
-  assign ring_reset = !ring_rst_n;
+  assign copy         = ring_rst_n && acknowledge_seen == request;
+  assign mirror_reset = !mirror_rst_n;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n)
+    if (!mirror_rst_n)
       request <= 1'b0;
     else if (copy)
       request <= !request;
@@ -83,13 +87,13 @@ module cve_top_snapshot #(
   cve_clock_gate u_mirror_gate (
     .clk       (ring_clk),
     .enable    (copy),
-    .reset     (ring_reset),
+    .reset     (mirror_reset),
     .scan_en   (scan_en),
     .gated_clk (mirror_clk)
   );
 
   always_ff @(posedge mirror_clk) begin
-    if (!ring_rst_n)
+    if (!mirror_rst_n)
       mirror <= '0;
     else
       mirror <= snapshot;

@@ -1,4 +1,4 @@
-// Source stream input register, beat position and source framing.
+// Source stream input register, page framing of source runs and 0x91/0x92.
 module cve_top_source_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,32 +17,76 @@ module cve_top_source_port (
   output logic [1:0]   beat_framing,      // 0 none, 1 short page, 2 long page
   output logic [127:0] beat_data,
   output logic [15:0]  beat_tag,
-  output logic         page_accepted      // a first beat was taken at the pins last cycle
+  output logic         page_accepted      // a page was taken at the pins last cycle
 );
 
   localparam logic [1:0] FRAMING_SHORT = 2'd1;
   localparam logic [1:0] FRAMING_LONG  = 2'd2;
 
+  // PIN POSITION
+  // A later page of a long run (continuation) exists only at its 256th beat.
+  // Its earlier beats are dropped, and that beat alone goes on, as the first
+  // and last beat of the page, with the tag held from the page's first beat.
+  logic       taken;
+  logic [7:0] position;
+  logic       continuation;
+  logic       full;
+  logic       pin_first;
+  logic       pin_end;
+  logic       pin_drop;
+  logic [1:0] pin_framing;
+
+  assign taken     = src_tvalid && src_tready;
+  assign full      = position == 8'd255;
+  assign pin_first = continuation ? full : position == 8'd0;
+  assign pin_end   = full || (src_tlast && !continuation);
+  assign pin_drop  = continuation && !full;
+
+  always_comb begin
+    if (continuation || (full && !src_tlast))
+      pin_framing = FRAMING_LONG;
+    else if (src_tlast && !full)
+      pin_framing = FRAMING_SHORT;
+    else
+      pin_framing = 2'd0;
+  end
+
+  logic [7:0] position_next;
+  logic       continuation_next;
+
+  always_comb begin
+    position_next     = position;
+    continuation_next = continuation;
+    if (taken) begin
+      position_next = src_tlast || full ? 8'd0 : position + 8'd1;
+      if (src_tlast)
+        continuation_next = 1'b0;
+      else if (full)
+        continuation_next = 1'b1;
+    end
+  end
+
   // READY
   // The pins count page ends themselves, so the ready register holds exactly when
-  // the page of the next beat at the pins has a lane. Every beat taken at the pins
-  // then goes on in the next cycle, and no page waits in the input register.
+  // the next beat at the pins is dropped or its page has a lane. Every beat taken
+  // at the pins then goes on in the next cycle, and no page waits in the input register.
   logic       ready;
-  logic       pin_end;
   logic [3:0] pin_pointer;
   logic [3:0] pin_pointer_next;
-  logic [7:0] position_next;
 
-  assign pin_end          = src_tlast || position_next == 8'd255;
-  assign pin_pointer_next = pin_pointer + 4'(src_tvalid && src_tready && pin_end);
+  assign pin_pointer_next = pin_pointer + 4'(taken && pin_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready       <= 1'b0;
-      pin_pointer <= '0;
+      ready        <= 1'b0;
+      pin_pointer  <= '0;
+      position     <= '0;
+      continuation <= 1'b0;
     end else begin
-      ready       <= pin_pointer_next != tail_next;
-      pin_pointer <= pin_pointer_next;
+      ready        <= (continuation_next && position_next != 8'd255) || pin_pointer_next != tail_next;
+      pin_pointer  <= pin_pointer_next;
+      position     <= position_next;
+      continuation <= continuation_next;
     end
   end
 
@@ -50,11 +94,14 @@ module cve_top_source_port (
 
   // INPUT REGISTER
   logic beat_valid;
-  logic beat_last;
+  logic beat_drop;
+  logic tag_load;
   logic reset;
   logic input_clk;
+  logic tag_clk;
 
-  assign reset = !rst_n;
+  assign reset    = !rst_n;
+  assign tag_load = ready && (!continuation || position == 8'd0);
 
   cve_clock_gate u_input_gate (
     .clk       (clk),
@@ -64,16 +111,35 @@ module cve_top_source_port (
     .gated_clk (input_clk)
   );
 
+  cve_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (tag_load),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin
-      beat_data <= '0;
-      beat_tag  <= '0;
-      beat_last <= 1'b0;
+      beat_data    <= '0;
+      beat_first   <= 1'b0;
+      beat_end     <= 1'b0;
+      beat_drop    <= 1'b0;
+      beat_framing <= '0;
     end else begin
-      beat_data <= src_tdata;
-      beat_tag  <= src_tuser;
-      beat_last <= src_tlast;
+      beat_data    <= src_tdata;
+      beat_first   <= pin_first;
+      beat_end     <= pin_end;
+      beat_drop    <= pin_drop;
+      beat_framing <= pin_framing;
     end
+  end
+
+  always_ff @(posedge tag_clk) begin
+    if (!rst_n)
+      beat_tag <= '0;
+    else
+      beat_tag <= src_tuser;
   end
 
   always_ff @(posedge clk) begin
@@ -83,41 +149,7 @@ module cve_top_source_port (
       beat_valid <= src_tvalid && ready;
   end
 
-  assign beat_taken = beat_valid;
-
-  // BEAT POSITION
-  logic [7:0] position;
-  logic       continuation;        // page is not the first of its run
-
-  assign beat_first    = position == 8'd0;
-  assign beat_end      = beat_last || position == 8'd255;
-  assign page_accepted = beat_valid && beat_first;
-
-  always_comb begin
-    if (beat_last && position != 8'd255)
-      beat_framing = FRAMING_SHORT;
-    else if (position == 8'd255 && (!beat_last || continuation))
-      beat_framing = FRAMING_LONG;
-    else
-      beat_framing = 2'd0;
-  end
-
-  always_comb begin
-    if (beat_taken)
-      position_next = beat_end ? 8'd0 : position + 8'd1;
-    else
-      position_next = position;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      position     <= '0;
-      continuation <= 1'b0;
-    end else begin
-      position <= position_next;
-      if (beat_taken && beat_end)
-        continuation <= !beat_last;
-    end
-  end
+  assign beat_taken    = beat_valid && !beat_drop;
+  assign page_accepted = beat_taken && beat_first;
 
 endmodule

@@ -21,6 +21,13 @@ module cve_top_tb;
   localparam int MISS_LIMIT           = 20;
   localparam int FOREVER              = 32'h7fff_ffff;
 
+  // PAGES OF THE RACES SET
+  localparam int RACE_LATE_KEEP    = 0;  // 401 words, reserved BTYPE first, bad tkeep last
+  localparam int RACE_LEGAL_KEEP   = 1;
+  localparam int RACE_MISMATCH     = 2;  // byte 0 differs
+  localparam int RACE_SHORT_HEADER = 3;  // reserved BTYPE first, 187 words
+  localparam int RACE_WINDOW       = 24;
+
   // CLOCKS AND RESETS
   logic clk;
   logic ring_clk;
@@ -105,6 +112,8 @@ module cve_top_tb;
   longint  last_result_cycle;
   longint  watchdog_cycles;
   bit      reset_seen;
+  logic    core_sync_first;
+  logic    core_sync_second;
 
   function automatic void miss(input string text);
     misses++;
@@ -117,7 +126,7 @@ module cve_top_tb;
   endfunction
 
   // Checks made in every cycle report their first miss only
-  bit reported [4];
+  bit reported [5];
 
   function automatic void miss_once(input int check, input string text);
     if (!reported[check])
@@ -284,6 +293,35 @@ module cve_top_tb;
     end
   endtask
 
+  // Queues a source run of any length ending in tlast, built from consecutive pages of a set,
+  // with one compressed page of the set for each page of the run. Only beat 256k carries the
+  // tag of page k, so a tag taken from any other beat shows.
+  task automatic queue_run(input int set_number, input int index, input int beats, input int tag);
+    int pages;
+    int page;
+    logic [147:0] beat;
+    logic [7:0] code;
+
+    pages = beats <= 256 ? 1 : beats / 256;
+    code  = beats < 256 ? 8'h91 : 8'h92;
+    if (beats == 256)
+      miss("queue_run is for framing faults, not for a page of 256 beats");
+    for (int i = 0; i < beats; i++) begin
+      page = page_of(set_number, (index + i / 256) % set_pages[set_number]);
+      beat = library_source[page_source_at[page] + i % 256];
+      beat[144] = i == beats - 1;
+      beat[143:128] = 16'(tag + i / 256) ^ (i % 256 == 0 ? 16'h0000 : 16'h5a5a);
+      source_queue.push_back(beat);
+    end
+    for (int k = 0; k < pages; k++) begin
+      page = page_of(set_number, (index + k) % set_pages[set_number]);
+      for (int i = 0; i < page_compressed_beats[page]; i++)
+        compressed_queue.push_back(library_compressed[page_compressed_at[page] + i]);
+      expect_queue.push_back({32'h0, code, 8'h00, 16'(tag + k)});
+      expect_label.push_back($sformatf("run of %0d source beats, page %0d", beats, k));
+    end
+  endtask
+
   // STREAM DRIVERS
   logic         streams_on;
   logic         source_offer;
@@ -313,17 +351,21 @@ module cve_top_tb;
   assign cmp_tkeep  = compressed_word[71:64];
   assign cmp_tdata  = compressed_word[63:0];
 
-  // Source pages count by the framing rule: every 256 beats of a run up to tlast start a page
+  // Source pages count by the framing rule: the first page of a run at its first beat, each
+  // later page at its 256th beat, so that a run of N beats makes floor(N / 256) pages
   always @(posedge clk) begin
     bit taken;
     taken = src_tvalid === 1'b1 && src_tready === 1'b1;
+    if (src_tvalid === 1'b1 && src_tready !== 1'b1 && core_sync_second === 1'b1
+        && source_run_beats >= 256 && source_run_beats % 256 != 255)
+      miss_once(4, $sformatf("src_tready low for beat %0d of a source run, before its page exists", source_run_beats));
     if (taken) begin
       if (source_queue.size() == 0) begin
         miss("source beat taken with nothing offered");
       end else begin
         void'(source_queue.pop_front());
         source_sent++;
-        if (source_run_beats % 256 == 0)
+        if (source_run_beats == 0 || (source_run_beats >= 511 && source_run_beats % 256 == 255))
           source_pages_started++;
         source_run_beats = src_tlast ? 0 : source_run_beats + 1;
       end
@@ -376,8 +418,6 @@ module cve_top_tb;
   bit       held_valid;
   logic [63:0] held_data;
   int       reset_edges;
-  logic     core_sync_first;
-  logic     core_sync_second;
   int       count_passed;
   int       count_failed;
   logic [31:0] count_last_failure;
@@ -722,7 +762,30 @@ module cve_top_tb;
     core_reset_release();
   endtask
 
+  task automatic restart_core();
+    core_reset_assert();
+    repeat (6) @(posedge clk);
+    core_reset_release();
+  endtask
+
   // RUN END
+  // A page that never reports is a miss of its own; the core is then reset so that the rest of
+  // the run starts from paired streams
+  task automatic wait_results(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (expect_queue.size() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_queue.size() > 0) begin
+      miss($sformatf("%s: %0d result words missing %0d cycles after the streams paused, next %s",
+                     where, expect_queue.size(), limit, expect_label[0]));
+      restart_core();
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
   task automatic wait_idle();
     wait (expect_queue.size() == 0 && source_queue.size() == 0 && compressed_queue.size() == 0);
     repeat (4) @(posedge clk);
@@ -843,12 +906,159 @@ module cve_top_tb;
 
   task automatic run_framing();
     int set_number;
+    int races;
+    int lengths [5];
+    int holds [3];
+    int start;
+    logic [31:0] value;
+
     set_number = load_set("framing");
+    races      = load_set("races");
     boot(CONTROL_RESET);
     queue_set(set_number);
     wait_idle();
     settle();
-    check_counters("framing, end", -1, -1, -1, -1);
+    check_counters("framing, set", -1, -1, -1, -1);
+
+    // Long source runs, each followed by two good pages
+    restart_core();
+    lengths = '{257, 300, 511, 512, 600};
+    for (int run = 0; run < 5; run++) begin
+      queue_run(races, 4 + run, lengths[run], 'h3a00 + 16 * run);
+      queue_page(races, 4 + (run + 2) % 6, 'h3a08 + 16 * run);
+      queue_page(races, 4 + (run + 3) % 6, 'h3a09 + 16 * run);
+    end
+    wait_idle();
+    settle();
+    check_counters("framing, long runs", -1, -1, -1, -1);
+
+    // PAGES_IN in a run of 600 beats: page 1 counts at beat 511 and not before
+    start = source_sent;
+    holds = '{400, 511, 512};
+    queue_run(races, 6, 600, 'h3a60);
+    queue_page(races, 9, 'h3a68);
+    foreach (holds[hold]) begin
+      source_hold_at = start + holds[hold];
+      wait (source_sent == source_hold_at);
+      settle();
+      ring_read(REG_PAGES_IN, value);
+      if (value !== source_pages_started)
+        miss($sformatf("framing: PAGES_IN reads %0d with %0d beats of a run of 600 taken, expected %0d",
+                       value, source_hold_at - start, source_pages_started));
+    end
+    source_hold_at = FOREVER;
+    wait_idle();
+
+    // A long run as the last page before a pause, then good pages
+    for (int run = 0; run < 3; run++) begin
+      queue_page(races, 4 + run, 'h3a70 + 16 * run);
+      queue_run(races, 5 + run, run == 0 ? 257 : run == 1 ? 300 : 600, 'h3a71 + 16 * run);
+      wait_results(12000, $sformatf("framing, run of %0d beats before a pause", run == 0 ? 257 : run == 1 ? 300 : 600));
+      queue_page(races, 6 + run, 'h3a78 + 16 * run);
+      queue_page(races, 7 + run, 'h3a79 + 16 * run);
+      wait_idle();
+    end
+    settle();
+    check_counters("framing, runs before a pause", -1, -1, -1, -1);
+
+    // The same on lane 0 alone, where a lane held for a missing page stops everything
+    ring_write(REG_CONTROL, 32'h0000_0011);
+    restart_core();
+    queue_page(races, 4, 'h3ab0);
+    queue_run(races, 5, 300, 'h3ab1);
+    wait_results(12000, "framing, run of 300 beats before a pause on lane 0");
+    queue_page(races, 6, 'h3ab8);
+    queue_page(races, 7, 'h3ab9);
+    wait_idle();
+    settle();
+    check_counters("framing, lane 0 alone", 4, 0, 0, 0);
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    finish_run();
+  endtask
+
+  // One page whose lane finishes close to the framing fault, then a page that fails a compare
+  // on the same lane. Both streams stop one beat short of the faulty page's end, and the
+  // two last beats are released delay cycles apart (negative: compressed first).
+  task automatic race_page(input int set_number, input int index, input int beats, input int delay, input int tag);
+    source_hold_at     = source_sent + source_queue.size() + 255;
+    compressed_hold_at = compressed_sent + compressed_queue.size() + page_compressed_beats[page_of(set_number, index)] - 1;
+    if (beats == 256)
+      queue_page(set_number, index, tag);
+    else
+      queue_run(set_number, index, beats, tag);
+    queue_page(set_number, RACE_MISMATCH, tag + 2);
+    wait (source_sent == source_hold_at && compressed_sent == compressed_hold_at);
+    repeat (20) clk_align();
+    if (delay < 0) begin
+      compressed_hold_at = FOREVER;
+      repeat (-delay) clk_align();
+      source_hold_at = FOREVER;
+    end else begin
+      source_hold_at = FOREVER;
+      repeat (delay) clk_align();
+      compressed_hold_at = FOREVER;
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_races();
+    int races;
+    int start;
+
+    races = load_set("races");
+    watchdog_cycles = 250000;
+    boot(CONTROL_RESET);
+
+    // Reserved BTYPE in the first word against a bad tkeep 400 words later
+    queue_page(races, RACE_LATE_KEEP, 'h4a00);
+    queue_page(races, 4, 'h4a01);
+    queue_page(races, RACE_LEGAL_KEEP, 'h4a02);
+    queue_page(races, 5, 'h4a03);
+    wait_idle();
+    start = compressed_sent;
+    queue_page(races, RACE_LATE_KEEP, 'h4a04);
+    queue_page(races, 6, 'h4a05);
+    compressed_hold_at = start + page_compressed_beats[page_of(races, RACE_LATE_KEEP)] - 1;
+    wait (compressed_sent == compressed_hold_at);
+    repeat (3000) clk_align();
+    compressed_hold_at = FOREVER;
+    wait_idle();
+
+    // Reserved BTYPE against a lost tlast, found at beat 255; the run of 512 beats is two pages
+    start = source_sent;
+    queue_run(races, RACE_SHORT_HEADER, 512, 'h4a10);
+    queue_page(races, 7, 'h4a12);
+    source_hold_at = start + 255;
+    wait (source_sent == source_hold_at);
+    repeat (3000) clk_align();
+    source_hold_at = FOREVER;
+    wait_idle();
+    settle();
+    check_counters("races, late framing faults", -1, -1, -1, -1);
+
+    // Lane 0 alone, so that the failing page after each race takes the same lane
+    ring_write(REG_CONTROL, 32'h0000_0011);
+    restart_core();
+    for (int delay = -RACE_WINDOW; delay <= RACE_WINDOW; delay++)
+      race_page(races, RACE_LATE_KEEP, 256, delay, 'h4b00 + 4 * (delay + RACE_WINDOW));
+    settle();
+    check_counters("races, bad tkeep against the lane's finish", 4 * RACE_WINDOW + 2, 0, 0, 0);
+
+    // A lost tlast on a page that would pass, in a run of 257 beats (one page)
+    restart_core();
+    for (int delay = -RACE_WINDOW; delay <= RACE_WINDOW; delay++)
+      race_page(races, 4, 257, delay, 'h4c00 + 4 * (delay + RACE_WINDOW));
+    settle();
+    check_counters("races, lost tlast against the lane's finish", 4 * RACE_WINDOW + 2, 0, 0, 0);
+
+    // Early lane error against the lost tlast of a run of 257 beats
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    restart_core();
+    queue_run(races, RACE_SHORT_HEADER, 257, 'h4a20);
+    queue_page(races, 8, 'h4a21);
+    wait_idle();
+    settle();
+    check_counters("races, end", -1, -1, -1, -1);
     finish_run();
   endtask
 
@@ -871,6 +1081,7 @@ module cve_top_tb;
   task automatic run_core_reset();
     int mixed;
     int workload;
+    int races;
 
     mixed    = load_set("mixed");
     workload = load_set("workload");
@@ -923,14 +1134,68 @@ module cve_top_tb;
     wait_idle();
     settle();
     check_counters("core_reset, engine enabled again", 0, 1, 0, 0);
+
+    // Core resets with one stream pages ahead of the other; both senders restart on a new page
+    races = load_set("races");
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    restart_core();
+    ready_pct = 50;
+    reset_with_streams_at(races, 3 * 256 + 100, 1, "source two pages ahead, both in mid-page");
+    reset_with_streams_at(races, 4 * 256, 0, "source four pages ahead, compressed in mid-page");
+    reset_with_streams_at(races, 2 * 256 + 1, 1, "source one beat into its third page");
+    reset_with_streams_at(races, 1 * 256 + 100, 3, "compressed two pages ahead");
+    ready_pct = 100;
+
+    // Counter reads from the first ring cycle after a core reset alone
+    core_reset_assert();
+    repeat (8) ring_align();
+    rst_n      = 1'b1;
+    streams_on = 1'b1;
+    last_result_cycle = cycle;
+    expect_register(REG_PAGES_IN, 32'h0, "core_reset, PAGES_IN read from the first ring cycle after release");
+    expect_register(REG_PASSED, 32'h0, "core_reset, PAGES_PASSED read right after release");
+    expect_register(REG_LANE_PAGES, 32'h0, "core_reset, LANE_PAGES0 read right after release");
+    repeat (20) ring_align();
+    check_counters("core_reset, 20 ring cycles after release", 0, 0, 0, 0);
     finish_run();
+  endtask
+
+  // Six good pages, a core reset once both streams have reached the given points, then four
+  // new pages that must pass on lanes 0 to 3
+  task automatic reset_with_streams_at(input int set_number, input int source_beats, input int compressed_page, input string where);
+    int compressed_beats;
+    int page;
+
+    compressed_beats = 0;
+    for (int index = 0; index < compressed_page; index++)
+      compressed_beats += page_compressed_beats[page_of(set_number, 4 + index)];
+    compressed_beats += page_compressed_beats[page_of(set_number, 4 + compressed_page)] / 2;
+    source_hold_at     = source_sent + source_beats;
+    compressed_hold_at = compressed_sent + compressed_beats;
+    for (page = 0; page < 6; page++)
+      queue_page(set_number, 4 + page, 'h0d00 + page);
+    wait (source_sent == source_hold_at && compressed_sent == compressed_hold_at);
+    repeat (200) @(posedge clk);
+    core_reset_assert();
+    repeat (6) @(posedge clk);
+    core_reset_release();
+    for (page = 0; page < 4; page++)
+      queue_page(set_number, 4 + (page + 2) % 6, 'h0d10 + page);
+    wait_idle();
+    settle();
+    check_counters($sformatf("core_reset, %s", where), 1, 1, 1, 1);
   endtask
 
   task automatic run_ring_reset();
     int mixed;
     int codes;
+    int races;
     int started;
     logic [31:0] value;
+    logic [31:0] kept [8];
+    logic [31:0] values [8];
+    logic [7:0]  address;
+    string       where;
 
     mixed = load_set("mixed");
     codes = load_set("codes");
@@ -1021,8 +1286,73 @@ module cve_top_tb;
 
     wait_idle();
     settle();
-    check_counters("ring_reset, end", -1, -1, -1, -1);
+    check_counters("ring_reset, pages in flight", -1, -1, -1, -1);
+
+    // Counters kept through ring resets: three failed pages and two passed
+    races = load_set("races");
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    restart_core();
+    queue_page(races, RACE_MISMATCH, 'h0e80);
+    queue_page(races, 4, 'h0e81);
+    queue_page(races, RACE_SHORT_HEADER, 'h0e82);
+    queue_page(races, 5, 'h0e83);
+    queue_page(races, RACE_MISMATCH, 'h0e84);
+    wait_idle();
+    settle();
+    check_counters("ring_reset, before the counter reads", -1, -1, -1, -1);
+    read_counters(kept);
+    if (kept[REG_FAILED - REG_PAGES_IN] !== 32'd3)
+      miss($sformatf("ring_reset: PAGES_FAILED reads %0d before the ring resets, expected 3", kept[REG_FAILED - REG_PAGES_IN]));
+    for (int index = 0; index < 8; index++) begin
+      address = index < 4 ? REG_PAGES_IN + 8'(index) : REG_LANE_PAGES + 8'(index - 4);
+      ring_reset(index % 2 == 0 ? 4 : 30);
+      expect_register(address, kept[index], "ring_reset, counter read in the first cycle after release");
+      repeat (20) ring_align();
+      expect_register(address, kept[index], "ring_reset, counter read 20 cycles after release");
+    end
+    ring_reset(4);
+    expect_register(REG_FAILED, 32'd3, "ring_reset, PAGES_FAILED read in the first cycle after release");
+
+    // Requests cut by a ring reset, for a node beyond this one and for this node. The data word
+    // comes during the reset, in the first cycle after it, three cycles later, or never.
+    for (int cut = 0; cut < 32; cut++) begin
+      where = $sformatf("ring_reset, %s of node %h cut, data word %s, reset %0d cycles after the command",
+                        cut % 2 ? "read" : "write", cut % 4 < 2 ? 8'h21 : NODE_ID,
+                        cut / 4 % 4 == 0 ? "during the reset" : cut / 4 % 4 == 1 ? "in the first cycle after"
+                        : cut / 4 % 4 == 2 ? "three cycles after" : "never sent", cut / 16);
+      ring_write(REG_CONTROL, 32'h0000_0051);
+      ring_word(1'b1, command(cut % 4 < 2 ? 8'h21 : NODE_ID, REG_CONTROL, cut % 2 == 0));
+      repeat (cut / 16) ring_align();
+      ring_rst_n = 1'b0;
+      if (cut / 4 % 4 == 0)
+        ring_word(1'b0, 32'h0000_0031);
+      repeat (5) ring_align();
+      ring_rst_n = 1'b1;
+      repeat (2) ring_align();
+      if (cut / 4 % 4 == 2)
+        repeat (3) ring_align();
+      if (cut / 4 % 4 == 1 || cut / 4 % 4 == 2)
+        ring_word(1'b0, 32'h0000_0031);
+      ring_request(8'h21, REG_ID, 1'b0, 32'h600d_0000 + cut, 0);
+      expect_register(REG_CONTROL, CONTROL_RESET, where);
+      ring_request(8'h21, REG_CONTROL, 1'b1, 32'h0000_0031, 0);
+      ring_write(REG_CONTROL, 32'h0000_0031);
+      expect_register(REG_CONTROL, 32'h0000_0031, where);
+      read_counters(values);
+      for (int index = 0; index < 8; index++)
+        if (values[index] !== kept[index])
+          miss($sformatf("%s: counter %0d reads %0d, expected %0d", where, index, values[index], kept[index]));
+    end
+    ring_write(REG_CONTROL, CONTROL_RESET);
     finish_run();
+  endtask
+
+  // PAGES_IN to LAST_FAILURE, then LANE_PAGES0 to LANE_PAGES3
+  task automatic read_counters(output logic [31:0] values [8]);
+    for (int index = 0; index < 4; index++)
+      ring_read(REG_PAGES_IN + 8'(index), values[index]);
+    for (int lane = 0; lane < 4; lane++)
+      ring_read(REG_LANE_PAGES + 8'(lane), values[4 + lane]);
   endtask
 
   // Each page goes to the single lane that the mask enables; the next mask is written while the
@@ -1183,6 +1513,7 @@ module cve_top_tb;
       "mixed":      run_mixed();
       "errors":     run_errors();
       "framing":    run_framing();
+      "races":      run_races();
       "order":      run_order();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();

@@ -132,7 +132,6 @@ def framing():
     cases.add(good[2])
     cases.add_source_run(spare[3].source + spare[4].source, 300)
     cases.add_compressed(model.compressed_beats(spare[3].data))
-    cases.add_compressed(model.compressed_beats(spare[4].data))
     cases.add(good[3])
     cases.add_source_run(spare[5].source, 1)
     cases.add_compressed(model.compressed_beats(gen.error_page(0x11, 1).data))
@@ -183,6 +182,26 @@ def order():
     return cases
 
 
+def races():
+    cases = CaseSet("races", 0x9000)
+    header_error = gen.error_page(0x11, 1)
+
+    # Reserved BTYPE in the first word, and a bad tkeep on the last of 401 words
+    beats = padded_beats(header_error.data, 401)
+    cases.source += model.source_beats(header_error.source, cases.tag())
+    cases.add_compressed(set_beats(beats, len(beats) - 1, 0x05))
+
+    # The same page with a legal last beat
+    cases.source += model.source_beats(header_error.source, cases.tag())
+    cases.add_compressed(padded_beats(header_error.data, 401))
+
+    cases.add(gen.error_page(0x81, 2))
+    cases.add(header_error)
+    for index in range(6):
+        cases.add(gen.pattern_page(900 + index))
+    return cases
+
+
 def zeros():
     cases = CaseSet("zeros", 0x6000)
     cases.add(gen.zeros_page("single"))
@@ -204,16 +223,19 @@ def codes():
     return cases
 
 
-SETS = (workload, mixed, errors, framing, order, zeros, distance_forms, codes)
+SETS = (workload, mixed, errors, framing, order, zeros, distance_forms, codes, races)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent / "cases")
+    parser.add_argument("names", nargs="*", help="sets to write (all when none is named)")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     for build in SETS:
         cases = build()
+        if arguments.names and cases.name not in arguments.names:
+            continue
         results = cases.write(arguments.out)
         failed = sum(1 for word in results if not (word >> 16) & 1)
         print(f"{cases.name}: {len(results)} pages, {failed} failing, "

@@ -240,19 +240,34 @@ def test_framing_good_pages():
     assert [(r["tag"], r["pass"], r["code"], r["offset"]) for r in results] == [(7, 1, 0, 4096), (8, 1, 0, 4096)]
 
 
+# A long run keeps its whole pages only, each with the tag of its own first beat.
 @pytest.mark.parametrize("beat_count,codes", [
-    (1, [0x91]), (100, [0x91]), (255, [0x91]), (257, [0x92, 0x91]),
-    (300, [0x92, 0x91]), (512, [0x92, 0x92]), (700, [0x92, 0x92, 0x91]),
+    (1, [0x91]), (100, [0x91]), (255, [0x91]), (256, [0]), (257, [0x92]),
+    (300, [0x92]), (511, [0x92]), (512, [0x92, 0x92]), (600, [0x92, 0x92]),
+    (700, [0x92, 0x92]), (768, [0x92, 0x92, 0x92]), (768 + 5, [0x92, 0x92, 0x92]),
 ])
 def test_framing_source_runs(beat_count, codes):
     good = legal_page("pattern")
-    tags = [0x100 + index for index in range(len(codes))]
-    source = source_run(good.source, beat_count, tags) + model.source_beats(good.source, 0x200)
-    compressed = model.compressed_beats(good.data) * (len(codes) + 1)
+    tags = [0x100 + index for index in range(beat_count // 256 + 1)]
+    source = source_run(good.source, beat_count, tags)
+    for index in range(3):
+        source += model.source_beats(good.source, 0x200 + index)
+    compressed = model.compressed_beats(good.data) * (len(codes) + 3)
     results = run(source, compressed)
-    assert [(r["tag"], r["code"], r["offset"], r["pass"]) for r in results[:-1]] == \
-        [(tag, code, 0, 0) for tag, code in zip(tags, codes)]
-    assert (results[-1]["tag"], results[-1]["pass"]) == (0x200, 1)
+    assert len(results) == len(codes) + 3
+    assert [(r["tag"], r["code"], r["offset"]) for r in results[:len(codes)]] == \
+        [(tag, code, 0 if code else 4096) for tag, code in zip(tags, codes)]
+    assert [(r["tag"], r["pass"]) for r in results[len(codes):]] == [(0x200, 1), (0x201, 1), (0x202, 1)]
+
+
+def test_framing_surplus_beats_take_no_compressed_page():
+    good = legal_page("pattern")
+    bad = error_page(0x11, 1)
+    source = source_run(good.source, 257, [0x100, 0x101]) + model.source_beats(good.source, 0x200)
+    results = run(source, model.compressed_beats(good.data) + model.compressed_beats(bad.data))
+    assert [(r["tag"], r["code"]) for r in results] == [(0x100, 0x92), (0x200, 0x11)]
+    with pytest.raises(ValueError):
+        model.stream_results(source_run(good.source, 300, [1, 2]), model.compressed_beats(good.data) * 2)
 
 
 def test_framing_compressed_length():
