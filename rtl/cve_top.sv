@@ -492,9 +492,10 @@ module cve_top #(
       end
     end
 
-    // Unknown state before the first core reset is not flagged
+    // Checked only once the pin and its synchronizer are both out of reset, so
+    // that no state from before the first reset is judged
     always @(posedge clk)
-      if (core_rst_n)
+      if (rst_n && core_rst_n)
         assert ((lane_abort[lane] && abort_page[lane] != pages_now) !== 1'b1);
   end
 

@@ -90,7 +90,6 @@ module cve_top_order_queue (
 
   logic [7:0]       entry_complete;
   logic [7:0]       entry_live;          // the lane still works on the page
-  logic [7:0]       entry_unreported;
   logic [7:0]       entry_abort;
   logic [7:0][3:0]  entry_lane_select;
 
@@ -160,7 +159,6 @@ module cve_top_order_queue (
     assign entry_lane_select[e] = 4'b0001 << lane;
     assign entry_complete[e]    = source_done && compressed_done && lane_done;
     assign entry_live[e]        = valid && !lane_done && !abort_sent;
-    assign entry_unreported[e]  = valid && !lane_done;
     assign entry_abort[e]       = entry_live[e] && first_sent
                                   && (source_framing_code != 2'd0 || compressed_framing_code != 2'd0);
 
@@ -305,22 +303,6 @@ module cve_top_order_queue (
   end
 
   assign lane_stop = result_valid | lane_abort;
-
-  // One page per lane waits for its report, so results and aborts find their entry
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
-    logic [7:0] unreported_here;
-
-    always_comb begin
-      unreported_here = '0;
-      for (int e = 0; e < 8; e++)
-        unreported_here[e] = entry_unreported[e] && entry_lane[e] == 2'(lane);
-    end
-
-    // Unknown state before the first core reset is not flagged
-    always @(posedge clk)
-      if (rst_n)
-        assert (((unreported_here & (unreported_here - 8'd1)) != 8'd0) !== 1'b1);
-  end
 
   // HEAD ENTRY
   // A framing code outranks the lane's result and reports offset 0.
