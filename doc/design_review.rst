@@ -151,11 +151,12 @@ it gives now. Open items are also listed in ``signoff/pending``.
      - Each page gets exactly one report from its lane. The abort decided
        last reaches the lane three cycles before the next page's first beat
        can, and the lane now also counts as busy while an abort to it is on
-       its way. An assertion in the top checks the order.
+       its way.
      - Testbench run ``races``: with one lane enabled, a lost tlast and a late
        bad tkeep swept 24 cycles either side of the lane's finish, each
        followed by a failing page.
-     - already handled; the guard and the assertion were added
+     - already handled; the guard was added, and the run fails when the
+       abort is delayed by 12 cycles
    * - R14
      - moderate
      - A core reset comes while the source stream is pages ahead of the

@@ -461,44 +461,6 @@ module cve_top #(
     .mirror       ({mirror_lane_pages, mirror_last_failure, mirror_pages_failed, mirror_pages_passed, mirror_pages_in})
   );
 
-  // LANE ORDER CHECK
-  // Pages counted per lane where their first beat is sent and where it reaches the
-  // lane. An abort keeps the count from the cycle it was decided until it reaches
-  // the lane, and must get there before the first beat of any later page.
-  logic [3:0][1:0] pages_sent;
-  logic [3:0][1:0] pages_sent_before;
-  logic [3:0][1:0] abort_page;
-  logic [3:0][1:0] pages_at_lane;
-
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_order_check
-    logic       first_at_lane;
-    logic [1:0] pages_now;
-
-    assign first_at_lane = lane_src_valid[lane] && lane_src_first;
-    assign pages_now     = pages_at_lane[lane] + 2'(first_at_lane);
-
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        pages_sent[lane]        <= '0;
-        pages_sent_before[lane] <= '0;
-        abort_page[lane]        <= '0;
-        pages_at_lane[lane]     <= '0;
-      end else begin
-        pages_sent[lane]        <= pages_sent[lane] + 2'(source_lane_valid[lane] && source_first);
-        pages_sent_before[lane] <= pages_sent[lane];
-        if (abort_request[lane])
-          abort_page[lane] <= pages_sent_before[lane];
-        pages_at_lane[lane]     <= pages_at_lane[lane] + 2'(first_at_lane);
-      end
-    end
-
-    // Checked only once the pin and its synchronizer are both out of reset, so
-    // that no state from before the first reset is judged
-    always @(posedge clk)
-      if (rst_n && core_rst_n)
-        assert ((lane_abort[lane] && abort_page[lane] != pages_now) !== 1'b1);
-  end
-
   // RING NODE
   cve_top_ring_node #(
     .NODE_ID (NODE_ID)
