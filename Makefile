@@ -102,20 +102,36 @@ build/%/6_place.odb: build/%/6_place.inputs
 # CLOCK TREE AND REPAIR AT SS AND FF
 # The top's tree is balanced against the lane's measured insertion delay.
 INSERTION_cve_lane :=
-INSERTION_cve_top := build/cve_lane/views/cve_lane_ss.insertion flow/lanes.tcl
+INSERTION_cve_top := build/cve_lane/views/cve_lane_ss.insertion flow/lanes.tcl flow/cts_top.tcl
+
+# The top builds an H-tree of its own above the builder's trees.
+CTS_SCRIPT_cve_lane := cts.tcl
+CTS_SCRIPT_cve_top := cts_top.tcl
 
 build/%/7_cts.inputs: build/%/6_place.odb $$(INSERTION_$$*) FORCE
 	@$(STAMP) $@ $< $(INSERTION_$*) flow/cts.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
 
 build/%/7_cts.odb: build/%/7_cts.inputs
-	$(call openroad_stage,7_cts,cts.tcl)
+	$(call openroad_stage,7_cts,$(CTS_SCRIPT_$*))
+
+# SHIFT-MODE HOLD
+# The top's resets reach its registers straight from the ports in shift, so
+# its hold is repaired once more under the shift SDC, in a session of its own.
+build/%/7_shift.inputs: build/%/7_cts.odb FORCE
+	@$(STAMP) $@ $< flow/shift_hold.tcl constraints/$*.shift.sdc $(SETTINGS)
+
+build/%/7_shift.odb: build/%/7_shift.inputs
+	$(call openroad_stage,7_shift,shift_hold.tcl)
 
 # GLOBAL ROUTE AND REPAIR ON ITS WIRES
-build/%/8_global_route.inputs: build/%/7_cts.odb FORCE
+ROUTE_FROM_cve_lane := 7_cts
+ROUTE_FROM_cve_top := 7_shift
+
+build/%/8_global_route.inputs: build/%/$$(ROUTE_FROM_$$*).odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
 
 build/%/8_global_route.odb: build/%/8_global_route.inputs
-	$(call openroad_stage,8_global_route,global_route.tcl)
+	ROUTE_FROM=$(ROUTE_FROM_$*) $(call openroad_stage,8_global_route,global_route.tcl)
 
 # DETAILED ROUTE
 build/%/9_route.inputs: build/%/8_global_route.odb FORCE
@@ -178,7 +194,7 @@ gds-lane: build/cve_lane/final.gds
 views-lane: $(LANE_VIEWS)
 synth-top: build/cve_top/1_synth.v
 place-top: build/cve_top/6_place.odb
-cts-top: build/cve_top/7_cts.odb
+cts-top: build/cve_top/7_shift.odb
 global-route-top: build/cve_top/8_global_route.odb
 route-top: build/cve_top/9_route.odb
 final-top: build/cve_top/final.odb

@@ -77,6 +77,16 @@ proc read_built_stage {db} {
   set_propagated_clock [all_clocks]
 }
 
+# Hold repair may use the kit's delay cells, which the platform bars with the
+# other xp sizes. One delay cell stands in for two to four buffers on a scan
+# input.
+proc repair_hold {} {
+  global hold_margin hold_buffer_percent hold_cells place_dont_use
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $place_dont_use
+}
+
 proc write_stage {name} {
   global out
   write_db $out/$name.odb

@@ -13,8 +13,8 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
-# and the lanes well apart from the registers. Their clock pins leave the
-# clock net for the build and are hung on the register tree after it.
+# well apart from the registers. Their clock pins leave the clock net for the
+# build and are hung on the register tree after it.
 set clock_net [$block findNet $clock_port]
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -39,17 +39,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the leaf of the ungated tree nearest its clock pin, so that
 # it is clocked with the registers that it talks to.
-set sram_pins {}
-set lane_pins {}
-foreach iterm $macro_clock_pins {
-  if {[[[$iterm getInst] getMaster] getName] in $block_masters} {
-    lappend lane_pins $iterm
-  } else {
-    lappend sram_pins $iterm
-  }
-}
 set leaves [ungated_leaves $clock_net]
-foreach iterm $sram_pins {
+foreach iterm $macro_clock_pins {
   set leaf [nearest_leaf $leaves $iterm]
   $iterm connect $leaf
   puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
@@ -64,14 +55,6 @@ foreach iterm $sram_pins {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# LANES
-# The lanes' registers are clocked at the top's register insertion delay, so
-# every path across the boundary is timed as between neighbouring registers.
-if {[llength $lane_pins]} {
-  source flow/lanes.tcl
-  balance_lanes $clock_net $lane_pins
-}
 global_connect
 
 # PORT BUDGETS
@@ -88,7 +71,7 @@ report_clock_tree 7_cts.pre_repair
 # picoseconds that flat timing and extraction take from it.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_connect
 
 # DETAILED PLACEMENT

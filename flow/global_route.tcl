@@ -1,7 +1,12 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-read_built_stage $out/7_cts.odb
+# The top starts from its shift-mode hold repair, the lane from its tree.
+set route_from 7_cts
+if {[info exists ::env(ROUTE_FROM)]} {
+  set route_from $::env(ROUTE_FROM)
+}
+read_built_stage $out/$route_from.odb
 
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,6 +19,18 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/8_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# LANE CLOCK FEEDS
+set lane_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $block_masters} {
+    lappend lane_pins [$inst findITerm $clock_port]
+  }
+}
+if {[llength $lane_pins]} {
+  source flow/lanes.tcl
+  rebalance_lanes $lane_pins
+}
+
 # REPAIR ON ROUTED WIRES
 repair_design
 global_route -start_incremental
@@ -22,7 +39,7 @@ global_route -end_incremental -congestion_report_file $out/8_global_route.conges
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/8_global_route.congestion.rpt

@@ -1,10 +1,8 @@
 # LANES
-# A lane's registers sit at its own insertion delay behind its clock pin.
-# The lanes are fed from the clock port by a buffered trunk along the south
-# strip, with a buffer by each lane's pin, and then the later of the two
-# sides is matched: delay buffers go either into each lane's feed or ahead of
-# the top's register tree, until the lanes' registers and the top's registers
-# see the clock at the same time at SS.
+# A lane's registers sit at its own insertion delay behind its clock pin, so
+# each lane is matched to the top registers that face it: delay buffers go
+# into the lane's feed while it is early. The buffers are made in the
+# database, since the resizer's insert_buffer stops once routing has begun.
 proc new_buffer {master name x y input output} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -21,115 +19,154 @@ proc new_clock_net {name} {
   return $net
 }
 
-proc lane_arrival {lane_pins corner} {
-  set arrivals {}
+proc lane_insertion {corner} {
+  global lane_insertion_file
+  return [string trim [read [open [string map [list _ss. _$corner.] $lane_insertion_file]]]]
+}
+
+# Clock pins of the top's registers that launch into each lane's inputs or
+# capture its outputs, by lane instance.
+proc facing_registers {lane_pins} {
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set facing {}
   foreach iterm $lane_pins {
-    lappend arrivals [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]
-  }
-  return $arrivals
-}
-
-proc top_arrival {corner} {
-  return [lindex [dict get [register_arrivals [::clock_arrival::macros]] $corner] 0]
-}
-
-proc balance_lanes {root lane_pins} {
-  global out lane_insertion_file lane_buffer lane_delay_buffer lane_tolerance row_height
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set row [expr {round($row_height * $dbu)}]
-  set insertion [string trim [read [open $lane_insertion_file]]]
-
-  # Trunk from the port westwards
-  set tree_loads [$root getITerms]
-  set port_box [[lindex [$root getBTerms] 0] getBBox]
-  set port_x [expr {min([$port_box xMin], [[$block getCoreArea] xMax])}]
-  set port_y [$port_box yMin]
-  set trunk_y [expr {$row * 8}]
-  set ordered [lsort -integer -decreasing -index 0 [lmap iterm $lane_pins {list [lindex [iterm_centre $iterm] 0] $iterm}]]
-  set trunk $root
-  set feeds {}
-  set index 0
-  foreach pair $ordered {
-    lassign $pair x iterm
-    set lane [[$iterm getInst] getName]
-    set next [new_clock_net lane_clock_trunk$index]
-    new_buffer $lane_buffer lane_clock_repeater$index $x $trunk_y $trunk $next
-    set trunk $next
-    set feed [new_clock_net ${lane}_clock]
-    set lane_bottom [[[$iterm getInst] getBBox] yMin]
-    new_buffer $lane_buffer ${lane}_clock_buffer $x [expr {$lane_bottom - 3 * $row}] $trunk $feed
-    $iterm connect $feed
-    dict set feeds $lane $feed
-    incr index
-  }
-  estimate_parasitics -placement
-
-  # Match the lanes to each other
-  set arrivals [lane_arrival $lane_pins ss]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  foreach iterm $lane_pins arrival $arrivals {
-    set lane [[$iterm getInst] getName]
-    set added 0
-    lassign [iterm_centre $iterm] x y
-    while {$arrival < $latest - $lane_tolerance && $added < 16} {
-      incr added
-      insert_buffer -buffer_cell $lane_delay_buffer -net [[dict get $feeds $lane] getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - (3 + $added) * $row}]]] \
-        -buffer_name ${lane}_clock_delay$added
-      estimate_parasitics -placement
-      set arrival [pin_arrival $lane/[[$iterm getMTerm] getName] ss]
-    }
-  }
-
-  # Match the lanes' registers to the top's
-  set arrivals [lane_arrival $lane_pins ss]
-  set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}]
-  set top [top_arrival ss]
-  set first_top $top
-  set added 0
-  while {$lane_mean > $top + $lane_tolerance && $added < 24} {
-    incr added
-    insert_buffer -buffer_cell $lane_delay_buffer \
-      -load_pins [lmap iterm $tree_loads {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns [expr {$port_y}]]] \
-      -buffer_name top_clock_delay$added
-    set tree_loads {}
-    foreach iterm [$root getITerms] {
-      if {![string match lane_clock_* [[$iterm getInst] getName]]} {
-        lappend tree_loads $iterm
+    set cell [get_cells [[$iterm getInst] getName]]
+    set pins {}
+    foreach pin [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
+      if {[dict exists $registers [get_full_name $pin]]} {
+        dict set pins [get_full_name $pin] 1
       }
     }
-    estimate_parasitics -placement
-    set top [top_arrival ss]
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+        if {[dict exists $registers [get_full_name $clock_pin]]} {
+          dict set pins [get_full_name $clock_pin] 1
+        }
+      }
+    }
+    if {![dict size $pins]} {
+      error "lanes: no register of the top faces [[$iterm getInst] getName]"
+    }
+    dict set facing [$iterm getInst] [dict keys $pins]
   }
+  return $facing
+}
+
+proc facing_arrival {pins corner} {
+  set values [lmap pin $pins {pin_arrival $pin $corner}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Lane registers minus the top registers facing them, at SS and FF.
+proc lane_differences {iterm facing} {
+  set lane [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set differences {}
+  foreach corner {ss ff} {
+    set top [facing_arrival [dict get $facing [$iterm getInst]] $corner]
+    dict set differences $corner [expr {[pin_arrival $lane $corner] + [lane_insertion $corner] - $top}]
+  }
+  return $differences
+}
+
+proc lane_error {iterm facing} {
+  set differences [lane_differences $iterm $facing]
+  return [expr {([dict get $differences ss] + [dict get $differences ff]) / 2.0}]
+}
+
+# Delay buffers go ahead of the buffer by the lane's clock pin.
+proc pad_lane {iterm facing label offset} {
+  global lane_delay_buffer lane_tolerance row_height
+  set row [expr {round($row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set lane [[$iterm getInst] getName]
+  set feed_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  lassign [iterm_centre $iterm] x y
+  set extra 0
+  while {[lane_error $iterm $facing] < -$lane_tolerance / 2.0 && $extra < 16} {
+    incr extra
+    set driver_net [$feed_input getNet]
+    set net [new_clock_net ${lane}_clock_${label}${extra}_clk]
+    $feed_input disconnect
+    $feed_input connect $net
+    new_buffer $lane_delay_buffer ${lane}_clock_${label}$extra $x [expr {$y - ($offset + $extra) * $row}] $driver_net $net
+    estimate_parasitics_again
+  }
+  return $extra
+}
+
+# The reverse: the buffer's loads go back to its input net.
+proc remove_pad {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# After global routing the design is routed again after each change before
+# the wires are estimated. The incremental route left the estimator with
+# parasitics it refused (EST-0104) once buffers had been made in the database.
+proc estimate_parasitics_again {} {
+  if {[info exists ::lane_parasitics] && $::lane_parasitics eq "global_routing"} {
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc lane_report {lane_pins facing} {
+  set lines {}
+  foreach corner {ss ff} {
+    foreach iterm $lane_pins {
+      set lane [[$iterm getInst] getName]
+      set pins [dict get $facing [$iterm getInst]]
+      set arrival [pin_arrival $lane/[[$iterm getMTerm] getName] $corner]
+      set top [facing_arrival $pins $corner]
+      lappend lines [format "%s %s: pin %.1f ps, registers %.1f ps, %d facing top registers %.1f ps, difference %+.1f ps" \
+        $corner $lane $arrival [expr {$arrival + [lane_insertion $corner]}] [llength $pins] $top \
+        [expr {$arrival + [lane_insertion $corner] - $top}]]
+    }
+  }
+  return $lines
+}
+
+# LANES ON ROUTED WIRES
+# Global routing moves the feeds and the top's leaves by tens of picoseconds
+# against the placement estimate, so each lane that is now early gets more
+# delay, and each that is now late loses the delay buffers added last.
+proc rebalance_lanes {lane_pins} {
+  global out lane_tolerance
+  set ::lane_parasitics global_routing
+  set facing [facing_registers $lane_pins]
+  set lines [list "before" {*}[lane_report $lane_pins $facing]]
   foreach iterm $lane_pins {
     set lane [[$iterm getInst] getName]
-    set arrival [pin_arrival $lane/[[$iterm getMTerm] getName] ss]
-    set extra 0
-    lassign [iterm_centre $iterm] x y
-    while {$arrival + $insertion < $top - $lane_tolerance && $extra < 16} {
-      incr extra
-      insert_buffer -buffer_cell $lane_delay_buffer -net [[dict get $feeds $lane] getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - (20 + $extra) * $row}]]] \
-        -buffer_name ${lane}_clock_pad$extra
-      estimate_parasitics -placement
-      set arrival [pin_arrival $lane/[[$iterm getMTerm] getName] ss]
+    set removed 0
+    while {[lane_error $iterm $facing] > $lane_tolerance / 2.0} {
+      set pads [lsort -dictionary [lmap inst [get_cells -quiet ${lane}_clock_pad*] {get_full_name $inst}]]
+      if {![llength $pads]} {
+        break
+      }
+      remove_pad [lindex $pads end]
+      incr removed
+      estimate_parasitics_again
     }
+    set added [pad_lane $iterm $facing route 36]
+    lappend lines [format "%s: %d delay buffers added, %d removed" $lane $added $removed]
   }
-
-  # Report at both corners
-  set ff_insertion [string trim [read [open [string map {_ss. _ff.} $lane_insertion_file]]]]
-  set lines [list [format "lane insertion %.1f ps SS, %.1f ps FF; top registers at %.1f ps SS as built, %d delay buffers ahead of the top's tree" $insertion $ff_insertion $first_top $added]]
-  foreach corner {ss ff} lane_delay [list $insertion $ff_insertion] {
-    set top [top_arrival $corner]
-    foreach iterm $lane_pins arrival [lane_arrival $lane_pins $corner] {
-      lappend lines [format "%s %s: pin %.1f ps, registers %.1f ps, top registers %.1f ps, difference %+.1f ps" \
-        $corner [[$iterm getInst] getName] $arrival [expr {$arrival + $lane_delay}] $top [expr {$arrival + $lane_delay - $top}]]
-    }
-  }
-  set handle [open $out/7_cts.lanes.txt w]
+  lappend lines "after" {*}[lane_report $lane_pins $facing]
+  set handle [open $out/8_global_route.lanes.txt w]
   puts $handle [join $lines "\n"]
   close $handle
-  puts "cts: [join $lines "\ncts: "]"
+  puts "global_route: [join $lines "\nglobal_route: "]"
 }

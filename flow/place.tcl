@@ -8,6 +8,12 @@ if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
 }
 
+# TIE CELLS
+# Synthesis maps every constant to one tie cell, whose net then spans the
+# die. Each load takes a tie cell of its own.
+repair_tie_fanout -separation 0.5 [join $tie_low /]
+repair_tie_fanout -separation 0.5 [join $tie_high /]
+
 estimate_parasitics -placement
 
 # REPAIR

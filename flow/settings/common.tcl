@@ -48,6 +48,7 @@ set register_masters *DF*
 set setup_margin 10
 set hold_margin 20
 set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set global_route_adjustment 0.25

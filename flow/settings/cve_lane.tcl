@@ -8,15 +8,16 @@ set block_lefs {}
 set block_libs {}
 
 # FLOORPLAN
-# The core holds the scan netlist's cells and the six macros at the
-# specification's 56%. Placement drops about 5% of the cell area with abc's
-# buffers, and the clock tree, hold and timing repair add it back, so the
-# cell area grows by 2% net. The height over width follows from the macro
+# The core holds the routed lane's cells and the six macros at the
+# specification's 56%. Run R3 went from 3,979 um2 of scan netlist to 4,542 um2
+# routed, most of it hold buffers on the stitched scan inputs, so the scan
+# netlist's cell area is grown by 11% to size the core. The height over width
+# follows from the macro
 # columns: a table and two 42 um banks stacked, with logic above them and
 # between the columns.
 set utilization 0.56
 set utilization_tolerance 3.0
-set cell_growth 1.02
+set cell_growth 1.11
 set core_aspect 1.51
 set core_margin 1.08
 set macro_halo 2.0

@@ -17,12 +17,14 @@ set block_libs {
 # input registers, dispatch and the source bus, under a result strip that
 # holds the order queue and the result registers. The outline follows from
 # the lane's abstract: four lanes, three channels and a side margin at each
-# end, by the strips and the lane's height.
+# end, by the strips and the lane's height. With the lane at 99.1 x 148.5 um,
+# margins of 4 um and a result strip of 48 rows give about 437 x 212 um, an
+# aspect of 2.06 inside the specification's band of 1.9 to 2.1.
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_channel 9.99
-set side_margin 6.0
+set side_margin 4.0
 set south_strip 48.06
-set result_strip 9.99
+set result_strip 12.96
 set core_margin 1.08
 set macro_halo 2.0
 
@@ -54,18 +56,36 @@ set supply_pin_layer M9
 set place_density 0.60
 
 # CLOCK TREE
-# The lanes' clock pins are fed at the top's register insertion delay less
-# the lane's own, which the lane's view sessions measure.
+# The top builds its own H-tree down to ten taps, and the builder adds the
+# short trees below them. Repeaters stand every 60 um of the tree's runs, so
+# that one serves each half of a lane's width. Leaves of 24 sinks over 40 um
+# of the sparse strips drove their last pins at 133 ps of slew, so the top's
+# clusters are smaller. The tree's runs cross the staging macros, which block
+# M4, so the top's clock nets may also use M6 and M7 over them.
 set block_masters {cve_lane}
+set ring_clock_port ring_clk
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_trunk_buffer BUFx16f_ASAP7_75t_L
+set tree_buffer BUFx12f_ASAP7_75t_L
+set tree_segment 60.0
+set tap_delay_buffer BUFx2_ASAP7_75t_L
+set tap_tolerance 12.0                   ;# ps, more than half a delay buffer
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+set clock_layers M4-M7
+
+# Each lane hangs on the tree behind a buffer by its pin, and the lane's own
+# insertion delay, which its view sessions measure, counts from that pin. A
+# delay buffer ahead of the lane's buffer moves the lane by about 20 ps, so a
+# lane is padded only when it is more than half of that early.
 set lane_insertion_file build/cve_lane/views/cve_lane_ss.insertion
 set lane_buffer BUFx12f_ASAP7_75t_L
 set lane_delay_buffer BUFx2_ASAP7_75t_L
-set lane_tolerance 8.0
+set lane_tolerance 20.0
 
 # TIMING REPAIR
-# The top's tree spreads over the long south strip, and the hold buffers that
-# its skew costs go into the strips, which are mostly empty, so the repair may
-# add as many buffers as there are cells.
+# The strips are mostly empty, so hold repair may add as many buffers as the
+# top has cells.
 set hold_buffer_percent 100
 
 # ROUTING

@@ -1,0 +1,71 @@
+Lane outline and hold cells (R4)
+================================
+
+R3 signed off, but at 59.56% utilization against the specification's 56% with
+a tolerance of 2 points. The core had been sized for 2% of cell growth from
+the scan netlist, and the routed lane had grown by 14%: 3,979 um² of scan
+netlist cells became 4,542 um², most of it in 6,535 BUFx2 hold buffers on the
+stitched scan inputs at FF.
+
+.. code-block:: text
+
+   R3 7_cts.log   [INFO RSZ-0032] Inserted 6535 hold buffers.
+   R3 final       cells 32588 cell_area_um2 4541.8 core_area_um2 13553.9 utilization_pct 59.56
+
+Two changes went into R4, both from that diagnosis:
+
+- The core is sized from the scan netlist's cell area grown by 11%, the
+  growth that R3 measured less the hold cells' expected saving. The lane's
+  core went from 94.7 x 143.1 um to 96.93 x 146.34 um at the same aspect.
+- Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+  platform bars with every other xp size. The flow frees them for the hold
+  repair only and bars them again afterwards, so setup repair never picks
+  them.
+
+Each scan input then took one HB4xp67 where it had taken one or two BUFx2, and
+the hold buffers took about the same area in 2,400 fewer cells.
+
+.. code-block:: text
+
+   R4 7_cts.log   [INFO RSZ-0032] Inserted 4119 hold buffers.
+   R4 final.v     4160 HB4xp67_ASAP7_75t_L
+   R4 final       cells 30182 cell_area_um2 4487.3 core_area_um2 14184.7 utilization_pct 56.53
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R4
+   * - core
+     - 13,554 um²
+     - 14,185 um²
+   * - cells, routed
+     - 32,588
+     - 30,182
+   * - hold buffers
+     - 6,535 BUFx2
+     - 4,160 HB4xp67
+   * - utilization
+     - 59.56%
+     - 56.53%
+   * - setup at SS (sign-off)
+     - +55.7 ps
+     - +72.2 ps
+   * - hold at FF (sign-off)
+     - +7.2 ps
+     - +8.0 ps
+   * - power (sign-off, TT)
+     - 47.85 mW
+     - 47.73 mW
+
+The whole sign-off run of R4 (``build/signoff/cve_lane``) passed every check
+but two. Its record check compared the new core, die and wire length with the
+figures recorded from R3, which are updated from this run. Its gate
+simulation failed in every run on an assertion that the top's RTL had just
+gained (the order queue's count of pages waiting for a report): the lane's
+gate simulation runs the top's RTL around the lane's netlist, and it starts
+every register from ones or from a random seed. The assertion looked at that
+state in the first clock edge, before the reset synchronizer had taken the
+pin's reset. The assertion was removed, and the one that checks R13 is now
+judged only when the reset pin and its synchronizer are both released.
