@@ -123,9 +123,17 @@ build/%/7_shift.inputs: build/%/7_cts.odb FORCE
 build/%/7_shift.odb: build/%/7_shift.inputs
 	$(call openroad_stage,7_shift,shift_hold.tcl)
 
+# LANES ON ROUTED WIRES
+# The top matches its lanes' clock feeds once more on global-route wires.
+build/%/7_lanes.inputs: build/%/7_shift.odb FORCE
+	@$(STAMP) $@ $< flow/lanes_route.tcl flow/lanes.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
+
+build/%/7_lanes.odb: build/%/7_lanes.inputs
+	$(call openroad_stage,7_lanes,lanes_route.tcl)
+
 # GLOBAL ROUTE AND REPAIR ON ITS WIRES
 ROUTE_FROM_cve_lane := 7_cts
-ROUTE_FROM_cve_top := 7_shift
+ROUTE_FROM_cve_top := 7_lanes
 
 build/%/8_global_route.inputs: build/%/$$(ROUTE_FROM_$$*).odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)

@@ -58,13 +58,14 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_first ring_
 
 # SCAN
 # The chain ports are quiet in functional mode and keep a budget only so that
-# no port is left without one. A chain's first and last flops can sit across
-# the die from their pins, so the core chains leave three quarters of the
-# period inside, both ways. Chain 3 holds the ring_clk registers, so its ports
-# count from ring_clk.
+# no port is left without one. Inputs leave half the period outside, as
+# sign-off asks of every input without a budget of its own. A chain's last
+# flop can sit across the die from its pin, so the core chains' outputs leave
+# three quarters of the period inside. Chain 3 holds the ring_clk registers,
+# so its ports count from ring_clk.
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay {*}$core -max 294 $core_chain_in
+set_input_delay {*}$core -max 588 $core_chain_in
 set_input_delay {*}$core -min 0 $core_chain_in
 set_output_delay {*}$core -max 294 $core_chain_out
 set_output_delay {*}$core -min 0 $core_chain_out
@@ -102,3 +103,11 @@ set_false_path -hold -from [get_cells {u_config_copy.held_control*}] -to [get_cl
 # passed its synchronizer.
 set_max_delay 1176 -ignore_clock_latency -from [get_cells {u_snapshot.snapshot*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_snapshot.snapshot*}] -to [get_clocks ring_clk]
+
+# REPAIR MARGIN
+# The flow holds every pin to a capacitance below the library's limits, so
+# that the wire that routing adds after the last repair leaves each pin inside
+# its own limit. Sign-off reads the library's limits alone.
+if {[info exists ::repair_capacitance]} {
+  set_max_capacitance $::repair_capacitance [current_design]
+}

@@ -49,6 +49,7 @@
       "+test=mixed +seed=2",
       "+test=errors",
       "+test=framing",
+      "+test=races",
       "+test=order",
       "+test=core_reset",
       "+test=ring_reset",

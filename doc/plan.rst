@@ -133,7 +133,9 @@ A page's compressed transfers wait until its first source beat has gone out,
 because the lane takes a new ``src_first`` only while its source count is
 zero. An abort goes once to an entry with a framing code, after the page's
 first transfer, so the lane is always busy when it arrives and reports exactly
-once.
+once. The lane also counts as busy while an abort to it is still in the queue's
+or the staging unit's register, so no abort can meet the next page's first
+beat (design review R13).
 
 Staging buffer
 ~~~~~~~~~~~~~~
@@ -426,6 +428,27 @@ about 10 um holds the order queue and result registers. With margins the top is
 about 410 x 200 um, close to 2:1. The outline is fixed at RTL freeze from the
 measured areas.
 
+The measured areas came out larger. The lane synthesizes to 27,180 cells with
+``MATCH_BYTES`` at 4, 24% over the plan, and clock tree, hold and timing repair
+add 11% to its cell area, most of it hold buffers on the stitched scan
+inputs. The lane's core is therefore sized from its scan netlist's cell area
+grown by 11%, which gave 56.5% once routed (run R4). The RTL is frozen at
+commit ``6794afe``, and the outline is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - from
+   * - lane
+     - 99.09 x 148.50 um (core 96.93 x 146.34 um)
+     - 3,969 um² of scan netlist cells grown by 11%, and the six macros, at 56%
+   * - top
+     - 436.48 x 211.68 um, aspect 2.06
+     - four lanes, three 9.99 um channels, 4 um side margins, a 48.06 um south
+       strip and a 12.96 um result strip
+
 Clocking
 --------
 
@@ -455,6 +478,31 @@ the risk there (design review R8): the lanes' flops are clocked later than the
 top's by a stock tree. The top's lane-facing registers are clocked at the
 lanes' insertion delay, the lane inputs keep a hold margin, and the hold
 buffers are budgeted in the south strip.
+
+The top's clock tree is our own down to ten taps, and the tree builder adds
+only the short trees below them:
+
+- A trunk runs from the ``clk`` pin on the east edge to the middle of the
+  south strip. From there an H-tree of three levels spreads along the strip,
+  with repeaters every 60 um. Every branch of a level has the same length and
+  buffers, so the taps see the clock together at every corner.
+- The second level falls under the four lanes' clock pins, and each lane
+  hangs on it through a buffer by its pin. The third level gives eight taps
+  in the strip. A spur up each of the three channels between the lanes gives
+  two more, half way up the lanes and in the result strip.
+- Every register and clock gate goes to its nearest tap. A gated register
+  sits behind its gate and the gate's own tree, so each gate is moved to the
+  net of its tap's tree where its registers come nearest the tap's ungated
+  ones.
+- Taps that are early get delay buffers ahead of them. The lanes' own trees
+  then make the lanes' registers later than the top's, so every tap gets the
+  same delay until the lanes and the top registers facing them agree, on
+  average over SS and FF. After global routing the lanes are matched again on
+  the routed wires.
+
+With the lane's own 220 ps of insertion at SS and the clock pin at the east
+edge, the farthest lane's pin is about 380 um of tree from the pin, so the
+top's registers cannot be clocked much before 500 ps at SS.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~

@@ -65,7 +65,8 @@ puts "cts: [llength $sram_pins] SRAM and [llength $lane_pins] lane clock pins of
 # runs from the port to the middle of the south strip, and an H-tree of three
 # levels spreads from there along the strip. Its second level falls under
 # the four lanes' clock pins, and its third gives eight taps. A spur runs up
-# the centre channel to the result strip. Every branch of one level has the
+# each channel between the lanes to the result strip, the centre one from the
+# trunk and the other two from the first level. Every branch of one level has the
 # same length and buffers, so the taps see the clock together at every
 # corner, and the tree's own builder only adds the short trees below them.
 set core [$block getCoreArea]
@@ -86,10 +87,12 @@ set centre_net [tree_run $tree_trunk_buffer top_clock_centre $port_x $port_y $mi
 
 set taps {}
 set level2 {}
+set spurs [list [list $middle $centre_net top_clock_spur]]
 foreach side {-1 1} {
   set x1 [expr {$middle + $side * $width / 4.0}]
   set name1 top_clock_h[expr {$side < 0 ? "w" : "e"}]
   set net1 [tree_run $tree_buffer $name1 $middle $spine_y $x1 $spine_y $centre_net]
+  lappend spurs [list $x1 $net1 ${name1}_spur]
   foreach side2 {-1 1} {
     set x2 [expr {$x1 + $side2 * $width / 8.0}]
     set name2 ${name1}[expr {$side2 < 0 ? "w" : "e"}]
@@ -104,15 +107,18 @@ foreach side {-1 1} {
   }
 }
 
-# The spur's taps sit at the middle of the lanes' height and in the result
+# A spur's taps sit at the middle of the lanes' height and in the result
 # strip.
 set lane_mid_y [expr {$core_bottom + $south_strip + ($core_top - $core_bottom - $south_strip) / 2.0}]
 set result_y [expr {$core_top - $result_strip / 2.0}]
-set spur_net [tree_run $tree_buffer top_clock_spur $middle $spine_y $middle $lane_mid_y $centre_net]
-set spur_mid [tree_buffer $tree_buffer top_clock_spur_mid $middle $lane_mid_y $spur_net]
-lappend taps [list $middle $lane_mid_y $spur_mid]
-set spur_top [tree_run $tree_buffer top_clock_spur_top $middle $lane_mid_y $middle $result_y $spur_net]
-lappend taps [list $middle $result_y $spur_top]
+foreach spur $spurs {
+  lassign $spur x input name
+  set spur_net [tree_run $tree_buffer $name $x $spine_y $x $lane_mid_y $input]
+  set spur_mid [tree_buffer $tree_buffer ${name}_mid $x $lane_mid_y $spur_net]
+  lappend taps [list $x $lane_mid_y $spur_mid]
+  set spur_top [tree_run $tree_buffer ${name}_top $x $lane_mid_y $x $result_y $spur_net]
+  lappend taps [list $x $result_y $spur_top]
+}
 
 # SINKS ON THE TAPS
 # Every register and clock gate still on the port's net goes to its nearest
@@ -328,6 +334,11 @@ foreach iterm $sram_pins {
   set leaf [nearest_leaf $leaves $iterm]
   $iterm connect $leaf
   puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
+
+  # An SRAM's clock pin and its wire slowed its leaf's registers to 86 ps of
+  # slew (run T7), so that leaf gets a stronger buffer.
+  set driver [[$leaf getFirstOutput] getInst]
+  $driver swapMaster [[ord::get_db] findMaster $cts_sram_leaf_buffer]
 }
 estimate_parasitics -placement
 

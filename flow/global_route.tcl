@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-# The top starts from its shift-mode hold repair, the lane from its tree.
+# The top starts from its lanes' second matching, the lane from its tree.
 set route_from 7_cts
 if {[info exists ::env(ROUTE_FROM)]} {
   set route_from $::env(ROUTE_FROM)
@@ -19,18 +19,6 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/8_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# LANE CLOCK FEEDS
-set lane_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $block_masters} {
-    lappend lane_pins [$inst findITerm $clock_port]
-  }
-}
-if {[llength $lane_pins]} {
-  source flow/lanes.tcl
-  rebalance_lanes $lane_pins
-}
-
 # REPAIR ON ROUTED WIRES
 repair_design
 global_route -start_incremental
@@ -38,7 +26,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/8_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Where the settings ask, setup repair keeps the buffers that the slew and
+# capacitance repair just placed, which it would otherwise take out again.
+set setup_options {}
+if {[info exists keep_repair_buffers] && $keep_repair_buffers} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
 repair_hold
 global_route -start_incremental
 detailed_placement

@@ -123,6 +123,16 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 13,554 um², 59.6%
      - lane-grid-clock-slew
+   * - lane
+     - R4
+     - GDS, views, sign-off
+     - +72.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 14,185 um², 56.5%
+     - lane-hold-cells-outline
    * - top
      - T1
      - placement
@@ -173,6 +183,16 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 88,685 um², 74.2%
      - top-route-final
+   * - top
+     - T6
+     - GDS, sign-off without drc
+     - +45.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - top-own-clock-tree
 
 Records:
 
@@ -187,8 +207,12 @@ Records:
   lane's smaller clock clusters.
 - ``top-clock-tree-hold.rst``: T4, hold repair out of buffers.
 - ``top-route.rst`` and ``signoff-top.rst``: T5 and its sign-off run.
+- ``lane-hold-cells-outline.rst``: R4, the lane's core sized for its routed
+  growth and hold repair with delay cells.
+- ``top-own-clock-tree.rst``: T6 and T7, the top's own clock tree on R4's
+  lane views.
 
-R2's and R3's figures in the table are sign-off's, and T5's are the flow's
+R2's, R3's, R4's and T6's figures in the table are sign-off's, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);
 its layout was repaired against the earlier 588 ps.

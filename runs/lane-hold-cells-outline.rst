@@ -69,3 +69,31 @@ every register from ones or from a random seed. The assertion looked at that
 state in the first clock edge, before the reset synchronizer had taken the
 pin's reset. The assertion was removed, and the one that checks R13 is now
 judged only when the reset pin and its synchronizer are both released.
+
+The second whole run on R4 (``build/signoff/cve_lane``), made on a quiet
+machine, gave SIGNOFF PASS cve_lane: 28 passed, with mutants at 26 of 30 and
+19 of 20. A run made while the top's flow was using eight cores had given 25
+of 30: mutant 23 (the reset of ``u_decoder.no_distance`` lost), which the
+quiet runs prove equivalent, stayed undecided within sign-off's minute and
+counted as a survivor. The five survivors were read against the RTL, and none
+can be made visible at the lane's ports, so no test can catch them:
+
+- 108 (``distance_over`` stuck at 0 in the tree checks' next-state select):
+  the over-subscribed distance tree still raises its error (8'h25) through
+  ``emit``, and the move to IDLE on ``finish`` overrides the select, so the
+  mutated select never reaches a register. The errors run sends that page.
+- 8 (copy A's window gate held open): the window is used only under a
+  compare mask, and the copy was then read three cycles earlier with no write
+  beside it, so the real gate loads the same data in that cycle anyway.
+- 10 (the distance store's gate not opened in reset): its only reader, the
+  distance sorter, starts only after all 30 entries of a block have been
+  shifted in.
+- 16 (the reset value of one standby limit): the literal sorter writes every
+  length's standby limit in every block before any swap can use one.
+- 1 (bit 15 of a distance table entry forced to 1): the decoder reads only
+  bits 4:0 of a distance entry.
+
+With the mutant switch of sign-off's bench, mutants 8 and 10 were also run
+on the mixed run with seeds 3 to 5, and 1, 8, 10 and 16 on the core_reset
+run: every run passed. Mutant 0 failed on mixed seed 2 as sign-off records,
+which shows that the switch works.

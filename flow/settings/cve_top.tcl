@@ -56,12 +56,13 @@ set supply_pin_layer M9
 set place_density 0.60
 
 # CLOCK TREE
-# The top builds its own H-tree down to ten taps, and the builder adds the
+# The top builds its own H-tree down to fourteen taps, and the builder adds the
 # short trees below them. Repeaters stand every 60 um of the tree's runs, so
 # that one serves each half of a lane's width. Leaves of 24 sinks over 40 um
-# of the sparse strips drove their last pins at 133 ps of slew, so the top's
-# clusters are smaller. The tree's runs cross the staging macros, which block
-# M4, so the top's clock nets may also use M6 and M7 over them.
+# of the sparse strips drove their last pins at 133 ps of slew (T5), and of 16
+# over 30 um still at 86 ps (T7), so the top's clusters are smaller again.
+# The tree's runs cross the staging macros, which block M4, so the top's clock
+# nets may also use M6 and M7 over them.
 set block_masters {cve_lane}
 set ring_clock_port ring_clk
 set tree_root_buffer BUFx16f_ASAP7_75t_L
@@ -70,8 +71,9 @@ set tree_buffer BUFx12f_ASAP7_75t_L
 set tree_segment 60.0
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_tolerance 12.0                   ;# ps, more than half a delay buffer
-set cts_cluster_size 16
-set cts_cluster_diameter 30
+set cts_cluster_size 12
+set cts_cluster_diameter 20
+set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set clock_layers M4-M7
 
 # Each lane hangs on the tree behind a buffer by its pin, and the lane's own
@@ -85,8 +87,18 @@ set lane_tolerance 20.0
 
 # TIMING REPAIR
 # The strips are mostly empty, so hold repair may add as many buffers as the
-# top has cells.
+# top has cells. Routing grew one pin 0.6% over its 92.16 fF limit after the
+# last repair (run T6), so the top's SDC gives the flow a limit of 83 fF.
 set hold_buffer_percent 100
+set repair_capacitance 83
+
+# Setup repair on the global route's wires took out five of the buffers that
+# the slew and capacitance repair had put on the source bus, whose nets reach
+# all four lanes, and left 66 pins over the slew limit (run T7). Those
+# buffers stay. The flow's final report read +4.4 ps where sign-off read
+# -2.1 ps on res_ready, so the top keeps more setup margin than the lane.
+set keep_repair_buffers 1
+set setup_margin 25
 
 # ROUTING
 set signal_layers M2-M7

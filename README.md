@@ -12,35 +12,41 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
-**The design is not signed off.** The lane (`cve_lane`) has a SIGNOFF PASS
-from a whole `signoff run` (run R3); the top (`cve_top`) has not, and is still
-built on the lane of the earlier run R2. Every open item is listed in
-`signoff/pending` with its figure and cause, and the main ones are in the table
-below.
+**The design is not signed off.** The lane (`cve_lane`) has been run whole
+through `signoff` on run R4; the top (`cve_top`), rebuilt on R4's lane views
+with a clock tree of its own, has been run through every check but drc. Every
+open item is listed in `signoff/pending` with its figure and cause, and the
+main ones are in the table below.
+
+The RTL is frozen at commit `6794afe`. Later RTL changes need a reason from a
+report, a review or a failing test. The outline is fixed at 99.09 x 148.50 um
+for the lane and 436.48 x 211.68 um for the top (`doc/plan.rst`, Area and
+outline).
 
 ## Targets and measured results
 
 Figures through the SRAMs rest on their typical-only timing views with a 10%
 derate, so every slack, power and IR figure is an estimate. Run names are those
-of the run table in `runs/`; all figures come from commit `2c75dd3` or later.
+of the run table in `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | bench `test=workload`, RTL | met |
 | match latency, distance to first compare | at most 6 cycles | 5 cycles on every match of the zeros and mixed sets | `make latency`, RTL | met |
-| lane cells, `MATCH_BYTES` set to 4 | about 22,000 | 27,180 synthesized, 32,588 routed | R3 | off plan by 24% at synthesis |
-| top's own cells | about 16,000 | 9,115 synthesized, 21,676 routed (10,771 hold buffers) | T5 | off plan |
-| lane timing at SS and FF | met at 1,176 ps | setup +55.7 ps SS, hold +7.2 ps FF | R3 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup -26.7 ps SS (scan input), hold -20.7 ps FF | T5 sign-off | open |
-| lane utilization | 56% | 59.56% (55.1% placed, hold buffers after the tree) | R3 | open |
-| channels between lanes | at most 10 um | 9.97 um | T5 | met |
-| outline | about 2:1 | 431.62 x 205.47 um, 2.101:1 (band 1.9 to 2.1) | T5 | open |
-| SLVT share | at most 28% of cells | 0% lane, 0.21% top, 0.03% block | R2, T5 | met |
-| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R2, T5 | met |
-| IR drop per rail | 0.5% lane, 2.5% top | lane 0.249% VDD, 0.256% VSS (0.622% in R2); top can't run | R3 | lane met, top open |
-| clock-pin slew at TT | at most 60 ps | lane 49.3 ps, top 133 ps (75 pins) | R3, T5 | lane met, top open |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R3 | met |
-| top sign-off | SIGNOFF PASS | structure, electrical, slack, clocks fail; power and ir can't run; drc had not reported when this landed | T5, on the lane of R2 | open |
+| lane cells, `MATCH_BYTES` set to 4 | about 22,000 | 27,180 synthesized, 30,182 routed | R4 | off plan by 24% at synthesis |
+| top's own cells | about 16,000 | 9,096 synthesized, 14,019 routed (3,747 hold buffers) | T7 | under plan |
+| block cells | about 104,000 | 134,747 routed (four lanes and the top) | R4, T7 | off plan by 30% |
+| lane timing at SS and FF | met at 1,176 ps | setup +72.2 ps SS, hold +8.0 ps FF | R4 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +45.6 ps SS, hold +10.3 ps FF | T6 sign-off | met |
+| lane utilization | 56% | 56.53% | R4 | met |
+| channels between lanes | at most 10 um | 9.97 um | T7 | met |
+| outline | about 2:1 | 436.48 x 211.68 um, 2.062:1 (band 1.9 to 2.1) | T7 | met |
+| SLVT share | at most 28% of cells | 0% lane, 0.21% top, 0.02% block | R4, T7 | met |
+| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R4, T7 | met |
+| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232% on each rail; top can't run | R4 | lane met, top open |
+| clock-pin slew at TT | at most 60 ps | lane 45.5 ps, top 467 ps on 25 of 2,759 pins | R4, T6 | lane met, top open |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R4 | met |
+| top sign-off | SIGNOFF PASS | electrical and clocks fail (clock slew in the side channels, one pin's capacitance), sdc (chain input budget), power and ir can't run, drc not run yet | T6 | open |
 
 The top's power and IR checks cannot run: the locked top limits give a power
 for `fakeram7_128x64`, which sits only inside the lanes and is no macro of the
@@ -85,11 +91,17 @@ takes about 25 minutes, most of it in the mutant runs of the two levels.
 ## Known weaknesses
 
 - The lane is about 24% over its planned cells, most of it in the decoder's
-  length stores and canonical sorters; hold buffers on the stitched scan inputs
-  add another 6,500 cells a lane after the tree.
-- The top's clock tree spreads 165 ps over the 430 um strip and the lanes'
-  clock feeds came out 33 to 82 ps early once routed, which causes the top's
-  hold misses and the flat-timing misses (design review R8 is not yet met).
+  length stores and canonical sorters, and the block is 30% over its planned
+  104,000 cells. The lane's 4,160 hold delay cells on its stitched scan inputs
+  are part of that.
+- The top's registers are clocked about 530 ps after the pin at SS, against
+  the plan's own limit of 350 ps: the farthest lane's pin is about 380 um of
+  tree from the clock pin on the east edge, and the lane's own tree adds
+  220 ps. The derated share of that insertion is what makes the flat timing
+  check miss on the chain inputs (see `signoff/pending`).
+- The lane's mutant score sits exactly at the bar (26 of 30). Its five
+  survivors change nothing an input can reach (an analysis of each is in the
+  run record of R4), and one of them counts as caught only when sign-off's
+  equivalence proof finishes within its minute, which it did not on a loaded
+  machine.
 - The four-state check sees the lanes only through the top's ports.
-- The lane's mutant score sits exactly at the bar (26 of 30); every survivor
-  changes nothing an input can make visible.
