@@ -134,16 +134,20 @@ def main():
     # UTILIZATION
     # Cells, taps and macros over the core, as sign-off counts it. Placement
     # lands below the target by the clock tree and hold cells still to come,
-    # so the band is stated around the specification's 56%.
+    # so the placed cells are grown by the settings' allowance for them, as the
+    # floorplan sized the core, and held to the specification's 56%.
     core = facts["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in facts["cells"])
-    used += sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
-    utilization = 100.0 * used / core_area
+    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in facts["cells"])
+    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    growth = float(get("cell_growth"))
+    routed = 100.0 * (cell_area * growth + macro_area) / core_area
     target = 100.0 * float(get("utilization"))
     tolerance = float(get("utilization_tolerance"))
-    if abs(utilization - target) > tolerance:
-        failures.append(f"utilization {utilization:.1f}% is outside {target:.0f} +/- {tolerance:.0f}%")
+    if abs(routed - target) > tolerance:
+        failures.append(f"utilization {utilization:.1f}% placed, {routed:.1f}% with the cells grown by {growth:.2f}, "
+                        f"is outside {target:.0f} +/- {tolerance:.0f}%")
 
     # MACROS
     macros = {m["name"]: m for m in facts["macros"]}
@@ -247,7 +251,7 @@ def main():
     if not scan_flops:
         failures.append("no scan flop found")
 
-    print(f"check_floorplan: {args.level}: utilization {utilization:.1f}%, {len(macros)} macros, "
+    print(f"check_floorplan: {args.level}: utilization {utilization:.1f}% placed, {routed:.1f}% grown, {len(macros)} macros, "
           f"{len(signal_pins)} signal pins, {len(scan_flops)} scan flops")
     for note in notes:
         print(f"check_floorplan: note: {note}")

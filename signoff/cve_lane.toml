@@ -1,7 +1,9 @@
 include = "signoff/cve_lane.limits.toml"
 design = "designs/cve_lane.json"
-# Equivalence proofs of mutants in the lane's decoder need more than the default minute on a loaded machine
-patience = 3
+# Equivalence proofs of mutants in the lane's decoder need more than the
+# default minute on a loaded machine: one stayed undecided at three minutes
+# while a layout run shared the cores.
+patience = 6
 
 [files]
 synth = "build/cve_lane/1_synth.v"
