@@ -193,6 +193,36 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - top-own-clock-tree
+   * - top
+     - T7
+     - GDS, sign-off without drc
+     - -2.1
+     - -2.1
+     - +10.6
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - top-own-clock-tree
+   * - top
+     - T8
+     - GDS, sign-off without drc
+     - +25.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - top-own-clock-tree
+   * - top
+     - T9
+     - GDS, whole sign-off
+     - +19.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 92,395 um², 73.7%
+     - top-own-clock-tree
 
 Records:
 
@@ -209,10 +239,10 @@ Records:
 - ``top-route.rst`` and ``signoff-top.rst``: T5 and its sign-off run.
 - ``lane-hold-cells-outline.rst``: R4, the lane's core sized for its routed
   growth and hold repair with delay cells.
-- ``top-own-clock-tree.rst``: T6 and T7, the top's own clock tree on R4's
+- ``top-own-clock-tree.rst``: T6 to T9, the top's own clock tree on R4's
   lane views.
 
-R2's, R3's, R4's and T6's figures in the table are sign-off's, and T5's are the flow's
+R2's, R3's, R4's and T6's to T9's figures in the table are sign-off's, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);
 its layout was repaired against the earlier 588 ps.

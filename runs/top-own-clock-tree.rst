@@ -127,3 +127,68 @@ globally, matches, and hands a placed database to the global-route stage.
      - +11.9 / -20.7 ps
      - +41.0 / +12.6 ps
      - +4.4 / +9.5 ps
+
+T8 kept the slew repair's buffers through setup repair, held 25 ps of setup
+margin, and built smaller clusters with a stronger buffer on each leaf that
+an SRAM shares. Its sign-off run without drc passed slack (setup +25.5 ps at
+SS, hold +11.1 ps at FF), capacitance, clock port skew, levels, structure,
+crossings, equivalence, gate simulation, mutants, routing and LVS. What was
+left:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/SS: 66 pins over; worst _08367_/Y 0.4056 ns (at most 0.32)
+   FAIL  clocks      slew/func/TT: 90.452 ps (at most 60), u_staging1.bank_write$_SDFF_PN0_/CLK; 8 of 2759 pins over
+
+The electrical misses are the source bus's data nets: one INVx3 in the
+middle of the strip drives the same bit into all four lanes, 200 to 400 um
+away, and the repair had left them unbuffered on its own estimate of their
+wires. T9 gives the flow a slew limit of 240 ps against the library's 320.
+The clock slew misses did not move with smaller clusters or the SRAM leaves'
+buffers, and are left open.
+
+T9, with the flow's slew limit at 240 ps, was run whole through sign-off
+(``build/signoff/cve_top``, drc included) and recorded into
+``runs/signoff.csv``. Every check passed but clocks, with power and IR unable
+to run on the locked limits:
+
+.. code-block:: text
+
+   OPEN  clocks       slew/func/TT: 88.583 ps (at most 60), u_staging3.read_valid$_SDFF_PN0_/CLK; 2 of 2759 pins over
+   OPEN  power        power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a power above zero
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   13 of 14 items passed (the fourteenth was the pending row of T8, now removed)
+   PASS  drc          3 of 4 items passed (the pending row, now removed); the deck ran on 194 of 968 windows
+   PASS  levels       1 of 1 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless noted)
+     - T8
+     - T9
+   * - setup at SS / hold at FF
+     - +25.5 / +11.1 ps
+     - +19.6 / +5.4 ps
+   * - source-bus pins over the slew limit at SS
+     - 66
+     - 0
+   * - clock pins over 60 ps at TT
+     - 8 (90.5 ps)
+     - 2 (88.6 ps)
+   * - top registers at SS, mean and spread (project's clock check)
+     - 532 ps, 77 ps (flow)
+     - 541 ps, 92 ps
+   * - lanes against the top registers facing them
+     - 
+     - -7.8 to +16.5 ps
+   * - top cells, routed
+     - 13,989
+     - 14,588
+
+The project's own checks on T9: the targets pass (outline aspect 2.062:1,
+channels 9.97 um, SLVT 0.63% of the top's cells), the scan shift passes on
+all 20 chains of the final netlists (22,861 flops), and flat timing passes
+hold at SS (+22.3 ps) and FF (+11.4 ps) but misses setup at SS by 15.5 ps on a
+chain input into lane 0. The clock check passes the lanes against the top and
+misses the plan's own insertion and skew limits (541 ps and 92 ps at SS).

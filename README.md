@@ -12,11 +12,13 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
-**The design is not signed off.** The lane (`cve_lane`) has been run whole
-through `signoff` on run R4; the top (`cve_top`), rebuilt on R4's lane views
-with a clock tree of its own, has been run through every check but drc. Every
-open item is listed in `signoff/pending` with its figure and cause, and the
-main ones are in the table below.
+**The design is not signed off.** The lane (`cve_lane`) has a SIGNOFF PASS
+from a whole `signoff run` on run R4. The top (`cve_top`), rebuilt on R4's
+lane views with a clock tree of its own (run T9), passes every check of a
+whole run but two: two clock pins are over the slew limit, and the power and
+IR checks cannot run with the locked top limits. Every open item is listed in
+`signoff/pending` with its figure and cause, and the main ones are in the
+table below.
 
 The RTL is frozen at commit `6794afe`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline is fixed at 99.09 x 148.50 um
@@ -34,19 +36,23 @@ of the run table in `runs/`.
 | all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | bench `test=workload`, RTL | met |
 | match latency, distance to first compare | at most 6 cycles | 5 cycles on every match of the zeros and mixed sets | `make latency`, RTL | met |
 | lane cells, `MATCH_BYTES` set to 4 | about 22,000 | 27,180 synthesized, 30,182 routed | R4 | off plan by 24% at synthesis |
-| top's own cells | about 16,000 | 9,096 synthesized, 14,019 routed (3,747 hold buffers) | T7 | under plan |
-| block cells | about 104,000 | 134,747 routed (four lanes and the top) | R4, T7 | off plan by 30% |
+| top's own cells | about 16,000 | 9,096 synthesized, 14,588 routed | T9 | under plan |
+| block cells | about 104,000 | 135,316 routed (four lanes and the top) | R4, T9 | off plan by 30% |
 | lane timing at SS and FF | met at 1,176 ps | setup +72.2 ps SS, hold +8.0 ps FF | R4 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup +45.6 ps SS, hold +10.3 ps FF | T6 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +19.6 ps SS, hold +5.4 ps FF | T9 sign-off | met |
 | lane utilization | 56% | 56.53% | R4 | met |
-| channels between lanes | at most 10 um | 9.97 um | T7 | met |
-| outline | about 2:1 | 436.48 x 211.68 um, 2.062:1 (band 1.9 to 2.1) | T7 | met |
-| SLVT share | at most 28% of cells | 0% lane, 0.21% top, 0.02% block | R4, T7 | met |
-| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R4, T7 | met |
+| channels between lanes | at most 10 um | 9.97 um | T9 | met |
+| outline | about 2:1 | 436.48 x 211.68 um, 2.062:1 (band 1.9 to 2.1) | T9 | met |
+| SLVT share | at most 28% of cells | 0% lane, 0.63% top, 0.07% block | R4, T9 | met |
+| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R4, T9 | met |
 | IR drop per rail | 0.5% lane, 2.5% top | lane 0.232% on each rail; top can't run | R4 | lane met, top open |
-| clock-pin slew at TT | at most 60 ps | lane 45.5 ps, top 467 ps on 25 of 2,759 pins | R4, T6 | lane met, top open |
+| clock-pin slew at TT | at most 60 ps | lane 45.5 ps; top 88.6 ps on 2 of 2,759 pins | R4, T9 | lane met, top open |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R4 | met |
-| top sign-off | SIGNOFF PASS | electrical and clocks fail (clock slew in the side channels, one pin's capacitance), sdc (chain input budget), power and ir can't run, drc not run yet | T6 | open |
+| top sign-off | SIGNOFF PASS | every check passes but clocks (two pins' slew); power and ir can't run | T9 | open |
+| lanes clocked against the top registers facing them | within 20 ps (plan) | -7.8 to +16.5 ps at SS and FF | T9, `make check-clock` | met |
+| top clock insertion and skew | at most 350 ps and 58.8 ps at SS (plan) | 541 ps and 92 ps at SS | T9, `make check-clock` | open |
+| flat timing across the hierarchy | met at SS and FF | setup -15.5 ps SS on a chain input into lane 0, +195.9 ps FF; hold +22.3 ps SS, +11.4 ps FF | T9, `make flat-timing` | open |
+| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | R4, T9, `tests/scan/run.sh` | met |
 
 The top's power and IR checks cannot run: the locked top limits give a power
 for `fakeram7_128x64`, which sits only inside the lanes and is no macro of the
