@@ -105,9 +105,12 @@ set_max_delay 1176 -ignore_clock_latency -from [get_cells {u_snapshot.snapshot*}
 set_false_path -hold -from [get_cells {u_snapshot.snapshot*}] -to [get_clocks ring_clk]
 
 # REPAIR MARGIN
-# The flow holds every pin to a capacitance below the library's limits, so
-# that the wire that routing adds after the last repair leaves each pin inside
-# its own limit. Sign-off reads the library's limits alone.
+# The flow holds every pin to a capacitance and a slew below the library's
+# limits, so that the wire that routing adds after the last repair leaves each
+# pin inside its own limit. Sign-off reads the library's limits alone.
 if {[info exists ::repair_capacitance]} {
   set_max_capacitance $::repair_capacitance [current_design]
+}
+if {[info exists ::repair_slew]} {
+  set_max_transition $::repair_slew [current_design]
 }

@@ -88,9 +88,13 @@ set lane_tolerance 20.0
 # TIMING REPAIR
 # The strips are mostly empty, so hold repair may add as many buffers as the
 # top has cells. Routing grew one pin 0.6% over its 92.16 fF limit after the
-# last repair (run T6), so the top's SDC gives the flow a limit of 83 fF.
+# last repair (run T6), so the top's SDC gives the flow a limit of 83 fF. The
+# source bus's nets to the four lanes, 200 to 400 um long, came out of
+# extraction at up to 405 ps of slew against 320, where the repair's own
+# estimate had left them unbuffered (T8), so the flow's slew limit is 240 ps.
 set hold_buffer_percent 100
 set repair_capacitance 83
+set repair_slew 240
 
 # Setup repair on the global route's wires took out five of the buffers that
 # the slew and capacitance repair had put on the source bus, whose nets reach
