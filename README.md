@@ -111,3 +111,6 @@ takes about 25 minutes, most of it in the mutant runs of the two levels.
   equivalence proof finishes within its minute, which it did not on a loaded
   machine.
 - The four-state check sees the lanes only through the top's ports.
+- The Makefile builds the lane's abstract and timing views, and the top's GDS,
+  netlist, SPEF and SDC, but not yet the top's own abstract and timing model
+  (`doc/integration.rst`).
