@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 99.09 x 148.50 um at 56% utilization, fixed at RTL freeze
+min = 14710
+max = 14720

@@ -10,8 +10,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 5.0
-macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram_256x64 = 5.0           # staging banks; each lane counts with its own run's power
 
 # CLOCKS
 [[timing.clock]]
@@ -67,3 +66,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_page_cycles"       # lane cycles for one all-literal 4 KB page, four lanes busy
 max = 4999
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 436.48 x 211.68 um, fixed at RTL freeze
+min = 92390
+max = 92400
