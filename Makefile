@@ -148,8 +148,18 @@ build/%/9_route.inputs: build/%/8_global_route.odb FORCE
 build/%/9_route.odb: build/%/9_route.inputs
 	$(call openroad_stage,9_route,route.tcl)
 
+# ECO ON THE ROUTED DATABASE
+# The last setup, hold, slew and clock-pin slew misses on extracted wires are
+# repaired in place, and only the nets that the repair touched are routed
+# again. A clean database passes through unchanged.
+build/%/9_eco.inputs: build/%/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
+
+build/%/9_eco.odb: build/%/9_eco.inputs
+	$(call openroad_stage,9_eco,eco.tcl)
+
 # FILL AND FINAL DATABASE
-build/%/final.inputs: build/%/9_route.odb FORCE
+build/%/final.inputs: build/%/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
 
 build/%/final.odb: build/%/final.inputs
@@ -188,8 +198,8 @@ build/cve_lane/views/cve_lane.lef build/cve_lane/views/cve_lane_ss.insertion: bu
 	test -s $@
 
 # TARGETS
-.PHONY: platform synth-lane place-lane cts-lane global-route-lane route-lane final-lane gds-lane views-lane
-.PHONY: synth-top place-top cts-top global-route-top route-top final-top gds-top cts route final gds
+.PHONY: platform synth-lane place-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane views-lane
+.PHONY: synth-top place-top cts-top global-route-top route-top eco-top final-top gds-top cts route final gds
 
 platform: $(PLATFORM)
 synth-lane: build/cve_lane/1_synth.v
@@ -197,6 +207,7 @@ place-lane: build/cve_lane/6_place.odb
 cts-lane: build/cve_lane/7_cts.odb
 global-route-lane: build/cve_lane/8_global_route.odb
 route-lane: build/cve_lane/9_route.odb
+eco-lane: build/cve_lane/9_eco.odb
 final-lane: build/cve_lane/final.odb
 gds-lane: build/cve_lane/final.gds
 views-lane: $(LANE_VIEWS)
@@ -205,6 +216,7 @@ place-top: build/cve_top/6_place.odb
 cts-top: build/cve_top/7_shift.odb
 global-route-top: build/cve_top/8_global_route.odb
 route-top: build/cve_top/9_route.odb
+eco-top: build/cve_top/9_eco.odb
 final-top: build/cve_top/final.odb
 gds-top: build/cve_top/final.gds
 

@@ -27,8 +27,13 @@ source /opt/signoff/sdc.tcl
 set_load 5 [get_ports {src_tready cmp_tready res_valid res_data[*]}]
 set_load 10 [get_ports {ring_out_*}]
 set_load 5 [get_ports {scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {src_tvalid src_tdata[*] src_tlast src_tuser[*] cmp_tvalid cmp_tdata[*] cmp_tkeep[*] cmp_tlast res_ready ring_in_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in[*]}]
+
+# The top's timing views are written without outside drivers, which
+# write_timing_model would otherwise count into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {src_tvalid src_tdata[*] src_tlast src_tuser[*] cmp_tvalid cmp_tdata[*] cmp_tkeep[*] cmp_tlast res_ready ring_in_*}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in[*]}]
+}
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
@@ -59,9 +64,9 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_first ring_
 # SCAN
 # The chain ports are quiet in functional mode and keep a budget only so that
 # no port is left without one. Inputs leave half the period outside, as
-# sign-off asks of every input without a budget of its own. A chain's last
-# flop can sit across the die from its pin, so the core chains' outputs leave
-# three quarters of the period inside. Chain 3 holds the ring_clk registers,
+# sign-off asks of every input without a budget of its own. A top chain's
+# last flop can sit a third of the die's width from its pin, so the core
+# chains' outputs leave three quarters of the period inside. Chain 3 holds the ring_clk registers,
 # so its ports count from ring_clk.
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]

@@ -479,11 +479,11 @@ top's by a stock tree. The top's lane-facing registers are clocked at the
 lanes' insertion delay, the lane inputs keep a hold margin, and the hold
 buffers are budgeted in the south strip.
 
-The top's clock tree is our own down to ten taps, and the tree builder adds
-only the short trees below them:
+The top's clock tree is our own down to fourteen taps, and the tree builder
+adds only the short trees below them:
 
-- A trunk runs from the ``clk`` pin on the east edge to the middle of the
-  south strip. From there an H-tree of three levels spreads along the strip,
+- The ``clk`` pin sits at the middle of the south edge, and a short trunk
+  runs from it up to the middle of the south strip. From there an H-tree of three levels spreads along the strip,
   with repeaters every 60 um. Every branch of a level has the same length and
   buffers, so the taps see the clock together at every corner.
 - The second level falls under the four lanes' clock pins, and each lane
@@ -500,9 +500,10 @@ only the short trees below them:
   average over SS and FF. After global routing the lanes are matched again on
   the routed wires.
 
-With the lane's own 220 ps of insertion at SS and the clock pin at the east
-edge, the farthest lane's pin is about 380 um of tree from the pin, so the
-top's registers cannot be clocked much before 500 ps at SS.
+With the clock pin at the middle of the south edge, the farthest lane's pin
+is about 190 um of tree from the pin. The first layout had the pin on the
+east edge, about 380 um of tree from the farthest lane, and its top registers
+were clocked 541 ps after the pin at SS.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
@@ -527,12 +528,12 @@ Floorplan
     | result strip: order queue, result registers               |
     | +---------+ 10 +---------+ 10 +---------+ 10 +---------+  |
     | | lane 0  | um | lane 1  | um | lane 2  | um | lane 3  |  | east:
-    | |         |    |         |    |         |    |         |  | clk, rst_n,
-    | +---------+    +---------+    +---------+    +---------+  | scan
+    | |         |    |         |    |         |    |         |  | rst_n,
+    | +---------+    +---------+    +---------+    +---------+  | test, scan
     | south strip: two staging macros under each lane, input    |
     | registers, dispatch, source bus, ring node (west end)     |
     +-----------------------------------------------------------+
-     west: ring_*       south edge: src_* and cmp_* pins
+     west: ring_*       south edge: src_* and cmp_* pins, clk at the middle
 
 - Lane: copy A and the literal table form the west column with their pins
   facing east (MY), copy B and the distance table the east column with their
@@ -542,6 +543,14 @@ Floorplan
 - Top: the four lanes in a row with 10 um channels, the staging macros in the
   south strip with their pins facing the logic between each pair, and the
   ring node at the west end of the south strip.
+- Top pins: ``clk`` at the middle of the south edge under the root of the
+  clock tree. Each lane's chain ports sit on the edge next to that lane: lane
+  0's on the west edge and lane 3's on the east edge, next to the south strip,
+  and those of lanes 1 and 2 on the south edge under the lane's own chain
+  pins. The top's own chains take the west, middle and east thirds of its
+  registers, and their ports sit on the west edge, at the middle of the south
+  edge and on the east edge. No chain input therefore crosses the die, and the
+  chain ports keep the functional budget that the constraints give them.
 - Layers: the lanes route M1 to M6. The top routes to M7, and its long wires
   stay in the strips and channels, where repeaters can be placed. M8 and M9
   carry power only.

@@ -90,7 +90,8 @@ def read_pin_order(path):
         if line.startswith("edge "):
             edge = line.split()[1]
             continue
-        order.setdefault(edge, []).append(line)
+        # A port's place ('at X', 'near INST/PIN') follows its name.
+        order.setdefault(edge, []).append(line.split()[0])
     return order
 
 

@@ -61,9 +61,9 @@ puts "cts: [llength $sram_pins] SRAM and [llength $lane_pins] lane clock pins of
 
 # H-TREE
 # The registers spread over the south strip, the centre channel and the
-# result strip, 430 um wide, and the clock enters at the east edge. A trunk
-# runs from the port to the middle of the south strip, and an H-tree of three
-# levels spreads from there along the strip. Its second level falls under
+# result strip, 430 um wide, and the clock enters at the middle of the south
+# edge. A short trunk runs from the port up to the middle of the south strip,
+# and an H-tree of three levels spreads from there along the strip. Its second level falls under
 # the four lanes' clock pins, and its third gives eight taps. A spur runs up
 # each channel between the lanes to the result strip, the centre one from the
 # trunk and the other two from the first level. Every branch of one level has the

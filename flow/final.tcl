@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-read_built_stage $out/9_route.odb
+read_built_stage $out/9_eco.odb
 
 # FILL
 # Every free site gets a filler, so that wells and rails run unbroken. Taps

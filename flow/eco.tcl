@@ -1,0 +1,162 @@
+source flow/common.tcl
+source flow/clock.tcl
+
+# The routed database is judged at SS, TT and FF on extracted wires, since
+# sign-off reads clock-pin slew at TT and slack at SS and FF.
+set ::clock_tree_built 1
+read_stage $out/9_route.odb {ss tt ff}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# LIMITS
+# Each ECO limit keeps a few picoseconds for the difference between the
+# flow's extraction and sign-off's. Sign-off holds clock pins to 60 ps at TT.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_clock_slew 56
+set clock_upsizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
+proc extract {name} {
+  global out platform_dir
+  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+proc slack {side corner} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+# Clock pins of registers and macros over the ECO's slew limit at TT. This
+# OpenSTA applies no -clock_path slew limit, so each sink's slew is read from
+# its own report at TT.
+proc slow_clock_pins {} {
+  global eco_clock_slew
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    sta::redirect_string_begin
+    report_slews -scenes tt $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+      error "eco: no slew read for $name: $text"
+    }
+    if {max($rise, $fall) > $eco_clock_slew} {
+      lassign [sta::sta_to_db_pin $pin] iterm bterm
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: no pin $name in the database"
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc report_state {name} {
+  global out
+  set lines {}
+  foreach corner {ss ff} {
+    lappend lines [format "%s %s: setup %.1f ps, hold %.1f ps" $name $corner [slack max $corner] [slack min $corner]]
+  }
+  lappend lines [format "%s: %d clock pins over the ECO slew limit at TT, %d slew and %d capacitance violations" $name \
+    [llength [slow_clock_pins]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach line $lines {
+    puts "eco: $line"
+  }
+  return $lines
+}
+
+extract 9_eco.before
+set before [report_state before]
+
+# WHAT NEEDS AN ECO
+set clock_pins [slow_clock_pins]
+set needs_eco [expr {[slack max ss] < $eco_setup_margin || [slack min ss] < $eco_hold_margin
+  || [slack min ff] < $eco_hold_margin || [slack max ff] < $eco_setup_margin
+  || [llength $clock_pins] > 0 || [sta::max_slew_violation_count] > 0
+  || [sta::max_capacitance_violation_count] > 0}]
+
+set after $before
+if {$needs_eco} {
+  # Cells as routed, so that only new and changed cells move afterwards
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+
+  # CLOCK LEAVES
+  # A leaf that drives a clock pin over the limit takes the next larger buffer.
+  set upsized 0
+  foreach iterm $clock_pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_upsizes $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
+      incr upsized
+    }
+  }
+  puts "eco: $upsized clock buffers upsized"
+
+  # SIGNALS
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  set hold_margin $eco_hold_margin
+  repair_hold
+
+  # Only new and changed cells are legalized.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      $inst setPlacementStatus [lindex [dict get $placed $name] 2]
+    }
+  }
+
+  # Nets whose cells changed or moved lose their wires and are routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
+  check_placement -verbose
+
+  extract 9_eco
+  set after [report_state after]
+}
+
+set handle [open $out/9_eco.txt w]
+puts $handle [join [concat $before $after] "\n"]
+close $handle
+report_summary 9_eco
+write_stage 9_eco
