@@ -449,6 +449,48 @@ commit ``6794afe``, and the outline is fixed from then on:
      - four lanes, three 9.99 um channels, 4 um side margins, a 48.06 um south
        strip and a 12.96 um result strip
 
+Planned size, corrected
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimate of about 22,000 cells a lane, 16,000 for the top's own
+logic and 104,000 for the block was made before the RTL existed. With
+``MATCH_BYTES`` at 4 the measured figures replace it as the planned size.
+Nothing was padded or cut to move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized
+     - routed
+   * - lane
+     - about 22,000
+     - about 27,200
+     - about 30,200
+   * - top's own logic
+     - about 16,000
+     - about 9,100
+     - about 14,600
+   * - block, four lanes and the top
+     - about 104,000
+     - about 118,000
+     - about 135,000
+
+- The lane's registers make up most of the difference. The estimate counted
+  the code-length stores as small memories, but they are registers with
+  their own write and read multiplexers: the literal/length store holds 286
+  lengths of 4 bits (1,144 flops), and with the canonical sorters, the limit
+  sets of the window loop (540 flops) and the compressed-word buffer, the
+  decoder holds about 3,900 of the lane's 5,027 flops.
+- Routing adds about 3,000 cells a lane, nearly all of them hold delay cells
+  on the stitched scan inputs (about 4,200 HB cells, partly offset by buffers
+  that repair takes out).
+- The top's own logic synthesizes well under its estimate, because the
+  staging buffers are macros and the source bus is only registered twice.
+  Routing adds about 5,500 cells, most of them hold buffers on the paths into
+  the lanes' port registers and clock tree buffers.
+
 Clocking
 --------
 

@@ -28,11 +28,19 @@ foreach iterm $macro_clock_pins {
 puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
 
 # CLOCK TREE
+# The builder delays every branch to match its slowest. With gate clusters of
+# up to 84 um, the literal store's gate shared a leaf with copy A's gates 27 um
+# away, and its 1,144 registers set the lane's insertion delay. Clusters of at
+# most 24 um give each group of gates a leaf of its own.
+set cts_gate_cluster_size 4
+set cts_gate_cluster_diameter 24
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load \
   -repair_clock_nets
 

@@ -69,6 +69,7 @@ puts "cts: [llength $sram_pins] SRAM and [llength $lane_pins] lane clock pins of
 # trunk and the other two from the first level. Every branch of one level has the
 # same length and buffers, so the taps see the clock together at every
 # corner, and the tree's own builder only adds the short trees below them.
+# The lanes hang on the first level.
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
@@ -82,16 +83,27 @@ set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
 set port_x [expr {min([ord::dbu_to_microns [$port_box xMin]], $core_right - 2.0)}]
 set port_y [expr {max([ord::dbu_to_microns [$port_box yMin]], $core_bottom)}]
 
-set root_net [tree_buffer $tree_root_buffer top_clock_root $port_x $port_y $clock_net]
-set centre_net [tree_run $tree_trunk_buffer top_clock_centre $port_x $port_y $middle $spine_y $root_net]
+# With the port under the strip's middle, the root buffer stands on the
+# spine and drives the first level itself. A trunk buffer there cost one
+# stage, 29 ps at SS (run T10).
+set trunk [expr {abs($middle - $port_x) + abs($spine_y - $port_y)}]
+if {$trunk <= $tree_segment / 2.0} {
+  set root_net [tree_buffer $tree_root_buffer top_clock_root $middle $spine_y $clock_net]
+  set centre_net $root_net
+} else {
+  set root_net [tree_buffer $tree_root_buffer top_clock_root $port_x $port_y $clock_net]
+  set centre_net [tree_run $tree_trunk_buffer top_clock_centre $port_x $port_y $middle $spine_y $root_net]
+}
 
 set taps {}
+set level1 {}
 set level2 {}
 set spurs [list [list $middle $centre_net top_clock_spur]]
 foreach side {-1 1} {
   set x1 [expr {$middle + $side * $width / 4.0}]
   set name1 top_clock_h[expr {$side < 0 ? "w" : "e"}]
   set net1 [tree_run $tree_buffer $name1 $middle $spine_y $x1 $spine_y $centre_net]
+  lappend level1 [list $x1 $net1]
   lappend spurs [list $x1 $net1 ${name1}_spur]
   foreach side2 {-1 1} {
     set x2 [expr {$x1 + $side2 * $width / 8.0}]
@@ -294,7 +306,7 @@ proc pad_tap {tap_net name} {
 }
 
 set lines {}
-foreach net [concat [list $root_net $centre_net] [lmap node $level2 {lindex $node 1}]] {
+foreach net [lsort -unique [concat [list $root_net $centre_net] [lmap node [concat $level1 $level2] {lindex $node 1}]]] {
   set driver [[$net getFirstOutput] getInst]
   lappend lines [format "node %s: %.1f ps SS, %.1f ps FF" [$driver getName] \
     [pin_arrival [$driver getName]/Y ss] [pin_arrival [$driver getName]/Y ff]]
@@ -327,33 +339,39 @@ foreach net $tap_nets {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes the leaf of the ungated tree nearest its clock pin, so that
-# it is clocked with the registers that it talks to.
+# Each SRAM is clocked beside the leaf of the ungated tree nearest its clock
+# pin, so that it sees the clock with the registers that it talks to. Hung on
+# the leaf itself, the SRAM's pin at the foot of the macro drew the leaf's
+# wire 40 um down the macro, and the leaf's registers above it saw 70 to
+# 73 ps of slew at TT (runs T9 and T10). The SRAM therefore takes a buffer of
+# its own by its pin, driven from the net that feeds the leaf's buffer.
 set leaves [ungated_leaves $clock_net]
 foreach iterm $sram_pins {
   set leaf [nearest_leaf $leaves $iterm]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
-
-  # An SRAM's clock pin and its wire slowed its leaf's registers to 86 ps of
-  # slew (run T7), so that leaf gets a stronger buffer.
-  set driver [[$leaf getFirstOutput] getInst]
-  $driver swapMaster [[ord::get_db] findMaster $cts_sram_leaf_buffer]
+  set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set sram [[$iterm getInst] getName]
+  set net [new_clock_net ${sram}_clock]
+  lassign [iterm_centre $iterm] x y
+  new_buffer $sram_clock_buffer ${sram}_clock_buffer $x $y $feed $net
+  $iterm connect $net
+  puts "cts: $sram beside [$leaf getName]"
 }
+detailed_placement
 estimate_parasitics -placement
 
 # LANES
-# Each lane hangs on the H-tree's second level, under its clock pin, through
-# a buffer by the pin. The lane's own tree then makes its registers later
-# than the top's, so every tap of the top gets the same delay buffers until
-# the lanes and the top registers facing them see the clock together, on
-# average over the lanes and over SS and FF. A lane left early after that
-# gets delay in its own feed.
+# Each lane hangs on the H-tree's first level, which ends between two lanes'
+# clock pins, through a buffer by its pin. On the second level, under the
+# pin, the lanes took one more stage (38 ps at SS in run T10). The lane's own
+# tree then makes its registers later than the top's, so every tap of the
+# top gets the same delay buffers until the lanes and the top registers
+# facing them see the clock together, on average over the lanes and over SS
+# and FF. A lane left early after that gets delay in its own feed.
 foreach iterm $lane_pins {
   lassign [iterm_centre $iterm] x y
   set best ""
   set best_distance inf
-  foreach node $level2 {
+  foreach node $level1 {
     lassign $node node_x net
     set distance [expr {abs([microns $node_x] - $x)}]
     if {$distance < $best_distance} {

@@ -22,13 +22,9 @@ set clock_upsizes {
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
 
-proc extract {name} {
-  global out platform_dir
-  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$name.spef
+proc read_parasitics {spef} {
   foreach corner {ss tt ff} {
-    read_spef -corner $corner $out/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -75,7 +71,8 @@ proc report_state {name} {
   return $lines
 }
 
-extract 9_eco.before
+# The routed database's own extraction, made in a session of its own
+read_parasitics $out/9_route.spef
 set before [report_state before]
 
 # WHAT NEEDS AN ECO
@@ -96,11 +93,16 @@ if {$needs_eco} {
 
   # CLOCK LEAVES
   # A leaf that drives a clock pin over the limit takes the next larger buffer.
-  set upsized 0
+  set drivers [dict create]
   foreach iterm $clock_pins {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over the clock slew limit, driven by [$inst getName] ([[$inst getMaster] getName])"
+    dict set drivers [$inst getName] $inst
+  }
+  set upsized 0
+  dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
     if {[dict exists $clock_upsizes $master]} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
@@ -151,12 +153,20 @@ if {$needs_eco} {
   detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
   check_placement -verbose
 
-  extract 9_eco
+  # The database is written before extraction, which drops the router's
+  # patches.
+  write_db $out/9_eco.odb
+  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/9_eco.spef
+  read_parasitics $out/9_eco.spef
   set after [report_state after]
+} else {
+  write_db $out/9_eco.odb
 }
 
 set handle [open $out/9_eco.txt w]
 puts $handle [join [concat $before $after] "\n"]
 close $handle
 report_summary 9_eco
-write_stage 9_eco
+write_seconds 9_eco

@@ -1,9 +1,9 @@
 include = "signoff/cve_lane.limits.toml"
 design = "designs/cve_lane.json"
-# Equivalence proofs of mutants in the lane's decoder need more than the
-# default minute on a loaded machine: one stayed undecided at three minutes
-# while a layout run shared the cores.
-patience = 6
+# The equivalence proof of mutant 23 (a lost reset in the decoder) took 7.9 s
+# of its 16 s on a quiet machine and 15.5 s beside layout runs at six times
+# the default time-outs, so the lane runs at twelve times.
+patience = 12
 
 [files]
 synth = "build/cve_lane/1_synth.v"

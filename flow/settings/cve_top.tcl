@@ -57,10 +57,12 @@ set place_density 0.60
 
 # CLOCK TREE
 # The top builds its own H-tree down to fourteen taps, and the builder adds the
-# short trees below them. Repeaters stand every 60 um of the tree's runs, so
-# that one serves each half of a lane's width. Leaves of 24 sinks over 40 um
-# of the sparse strips drove their last pins at 133 ps of slew (T5), and of 16
-# over 30 um still at 86 ps (T7), so the top's clusters are smaller again.
+# short trees below them. A repeater every 60 um of the tree's runs cost a
+# stage of about 27 ps at SS on each 107 um run of the first level (run T10),
+# so the runs take one every 110 um, and the first level is one BUFx12f run.
+# Leaves of 24 sinks over 40 um of the sparse strips drove their last pins at
+# 133 ps of slew (T5), and of 16 over 30 um still at 86 ps (T7), so the top's
+# clusters are smaller again.
 # The tree's runs cross the staging macros, which block M4, so the top's clock
 # nets may also use M6 and M7 over them.
 set block_masters {cve_lane}
@@ -68,12 +70,12 @@ set ring_clock_port ring_clk
 set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_trunk_buffer BUFx16f_ASAP7_75t_L
 set tree_buffer BUFx12f_ASAP7_75t_L
-set tree_segment 60.0
+set tree_segment 110.0
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_tolerance 12.0                   ;# ps, more than half a delay buffer
 set cts_cluster_size 12
 set cts_cluster_diameter 20
-set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_layers M4-M7
 
 # Each lane hangs on the tree behind a buffer by its pin, and the lane's own

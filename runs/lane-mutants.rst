@@ -1,0 +1,151 @@
+Lane mutant survivors
+=====================
+
+The lane's mutant score sat exactly at sign-off's bar on R4: 26 of 30 drawn
+mutants caught, 19 of 20 in control logic. We ran the lane's function checks
+of ``signoff run`` (lock, design, bench, coverage and mutants) twice on the
+frozen RTL, with the top testbench and its eleven runs as the lane's bench,
+and read every survivor against the RTL. Both runs drew the same mutants
+and gave the same verdicts:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 309 s
+   86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   23,all,equivalent,,"rtl/cve_lane_decoder.sv:887: u_checker.u_copy_a.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_decoder.no_distance"
+
+None of the five survivors can change a value at the lane's ports, whatever
+the inputs, so no test was added and the bench is as it was. For each one we
+followed the mutated signal to every reader in the lane's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - readers
+     - verdict
+   * - 108 (control)
+     - ``distance_over`` stuck at 0 in the tree checks' select of
+       ``state_next``
+     - ``state``, ``distance_swap``, the ``final_block`` load
+     - not visible
+   * - 8
+     - copy A's window gate held open (its ``reset`` input at 1)
+     - ``window_a``, into the checker's ``differ``
+     - not visible
+   * - 10
+     - the distance store's gate not opened in reset (its ``reset`` input
+       at 0)
+     - ``distance_lengths``, into the distance sorter's ``equal_length``
+     - not visible
+   * - 16
+     - reset value of ``g_limit[7].standby_code`` bit 1 set
+     - the limit swap into ``active_code``
+     - not visible
+   * - 1
+     - bit 15 of the distance table's ``held[0]`` set in every cycle without
+       a symbol
+     - the table's SRAM word, read back as ``distance_entry``
+     - not visible
+
+Mutant 108 acts only in TREES, with both sorters done, a clean literal/length
+tree and an over-subscribed distance tree. In that cycle the unmutated
+``emit`` logic still emits the error op with code 8'h25, so ``finish`` is set
+and the last assignment of the block moves ``state_next`` to IDLE, whatever
+the mutated select chose (TREES or DATA). Nothing else can clear ``finish``
+there, because the decode pipeline is empty throughout TREES: LENGTHS leaves
+for TREES only with ``s1_valid`` and ``s2_valid`` low, and no decode enable is
+asserted in TREES. All three readers of ``state_next`` therefore see IDLE in
+both designs. The errors run sends such a page from the errors set and from
+the codes set on every lane, and each is reported with 8'h25 with the mutant
+on.
+
+Mutant 8 makes copy A's ``window`` load ``rotated`` in every cycle instead of
+only in the cycle after a capture. ``window_a`` is read only by ``differ``,
+which reaches a port through ``compare_mismatch`` and ``compare_index`` alone,
+and both are used only under ``compare_valid``. A slot issued in cycle t is
+compared in t+3 with a non-zero mask only if it is a literal or an in-range
+match, and exactly those read copy A in t. No source write can share that
+cycle (an issue needs ``source_ready``, a write needs it low), so
+``capture_valid`` is high in t+2 and the real gate loads the same ``rotated``
+value as the mutant. In every other cycle the window is masked or not read.
+In reset the gate is open in both designs.
+
+Mutant 10 lets the 30 distance lengths keep their old values through a reset
+unless a shift happens in it. They are read only by the distance sorter, into
+``remaining``, and only while it scans. The scan starts in the cycle after
+the shift that brings ``distance_stored`` to 30. That counter is zeroed by
+reset and by ``block_clear`` and counts every shift after that, so all 30
+entries have been shifted in since the reset before the sorter reads one,
+and no further shift comes in the block.
+
+Mutant 16 changes a register that only the limit swap reads. After any reset
+the first swap is ``tree_swap`` at the end of TREES, since the other two come
+from a match's length and distance codes in the data phase. TREES ends only
+after the literal sorter's ``done``, which follows its limit of length 15,
+and that sorter emits a limit for every length from 1 to 15 in order with no
+swap in between.
+Length 7's standby limit is therefore written before it can be used, and from
+that cycle on the two designs hold the same state.
+
+Mutant 1 can store bit 15 set in entry 0 of a distance table word. The
+distance symbols are five bits wide, the table's only output is
+``distance_entry``, and the decoder reads bits 4:0 of it
+(``distance_code``). Nothing else reads ``held`` or the SRAM word.
+
+With the mutant switch of sign-off's bench (the command in
+``mutants/runs/NUMBER.log.cmd``), each survivor was also run on the mixed run
+with seeds 3 and 4 and on the core_reset run, and all fifteen runs passed.
+Mutant 0 failed the mixed run with seed 2 (two misses) and the same run with
+no mutant passed, which shows that the switch works.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane function checks
+     - output folder
+     - all
+     - control
+     - mutant 23
+   * - R4, quiet machine (R4's record)
+     - ``build/signoff/cve_lane``
+     - 26 of 30
+     - 19 of 20
+     - proved equivalent
+   * - R4, beside a layout run (R4's record)
+     - 
+     - 25 of 30
+     - 19 of 20
+     - undecided, a survivor
+   * - before
+     - a scratch folder
+     - 26 of 30
+     - 19 of 20
+     - proved equivalent
+   * - after
+     - a scratch folder
+     - 26 of 30
+     - 19 of 20
+     - proved equivalent
+
+The top's function checks were run once at the end
+(in a scratch folder) with the unchanged bench, and passed with mutants at
+29 of 30 and 17 of 20. Their survivors (26, 98, 102 and 104, all inside lane
+instances of the top's own draw) were not analysed here.
+
+What is still open or was not checked:
+
+- Mutant 23 counts only as a proved equivalent, and the margin is thin. Its
+  proof took 7.9 s in the first run and 15.5 s in the second, which ran
+  beside layout runs at a load average near 27 on 15 cores, its own benches
+  included. Its command line limits it to 16 s of CPU at a patience of 6. The
+  lane's sign-off configuration now runs at a patience of 12, and the
+  function checks of the release run are made on a quiet machine.
+- The verdicts rest on reading the RTL and on the runs above. We made no
+  proof of our own.
+- The bench holds ``scan_en`` at 0. Raised in RTL it only opens clock gates,
+  which for mutants 8 and 10 opens the unmutated gate as well and hides the
+  difference.
+- Gate simulation was not run.
