@@ -185,21 +185,8 @@ doc/layout_cve_lane.png: PICTURE_WIDTH = 400
 doc/layout_%.png: build/%/final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=$(PICTURE_WIDTH) -r flow/picture.py
 
-# LANE VIEWS
-# One OpenROAD session for each corner.
-build/cve_lane/views/views.inputs: build/cve_lane/final.odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl constraints/cve_lane.func.sdc \
-	  flow/settings/common.tcl flow/settings/cve_lane.tcl flow/common.tcl $(PLATFORM)
-
-build/cve_lane/views/cve_lane_%.lib: build/cve_lane/views/views.inputs
-	DESIGN=cve_lane OUT_DIR=build/cve_lane CORNER=$* $(OPENROAD) flow/views.tcl > build/cve_lane/views/$*.log 2>&1 \
-	  || (tail -n 20 build/cve_lane/views/$*.log; exit 1)
-
-build/cve_lane/views/cve_lane.lef build/cve_lane/views/cve_lane_ss.insertion: build/cve_lane/views/cve_lane_ss.lib
-	test -s $@
-
 # TARGETS
-.PHONY: platform synth-lane place-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane views-lane
+.PHONY: platform synth-lane place-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane
 .PHONY: synth-top place-top cts-top global-route-top route-top eco-top final-top gds-top cts route final gds
 
 platform: $(PLATFORM)
@@ -211,7 +198,6 @@ route-lane: build/cve_lane/9_route.odb
 eco-lane: build/cve_lane/9_eco.odb
 final-lane: build/cve_lane/final.odb
 gds-lane: build/cve_lane/final.gds
-views-lane: $(LANE_VIEWS)
 synth-top: build/cve_top/1_synth.v
 place-top: build/cve_top/6_place.odb
 cts-top: build/cve_top/7_shift.odb
@@ -227,21 +213,31 @@ final: final-lane final-top
 gds: gds-lane gds-top
 pictures: doc/layout_cve_lane.png doc/layout_cve_top.png
 
+# PIN TABLE
+# The integration notes' pin tables, rewritten between their markers from the
+# routed top.
+.PHONY: pin-table
+PIN_TABLE_DB ?= build/cve_top/final.odb
+
+pin-table:
+	openroad -python -exit flow/pin_table.py $(PIN_TABLE_DB) --doc doc/integration.rst
+
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the whole sign-off run at
-# each level, lane first, since the top's levels check reads the lane's run.
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# whole sign-off run at each level, lane first, since the top's levels check
+# reads the lane's run.
 # The project's own checks follow, on what the runs wrote. Every step runs,
 # and the target fails if any of them failed.
 .PHONY: signoff pictures
 signoff:
 	$(MAKE) gds-lane views-lane
-	$(MAKE) gds-top
+	$(MAKE) gds-top views-top
 	status=0; \
 	signoff run signoff/cve_lane.toml --out build/signoff/cve_lane || status=1; \
 	signoff run signoff/cve_top.toml --out build/signoff/cve_top || status=1; \
 	tests/scan/run.sh cve_lane || status=1; \
 	tests/scan/run.sh cve_top || status=1; \
-	for step in fourstate latency check-targets check-clock flat-timing; do \
+	for step in fourstate latency latency-netlist check-targets check-clock flat-timing check-model; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -265,5 +261,6 @@ ci-flow: build/cve_lane/5_global_place.odb build/cve_top/1_synth.v
 check-floorplan: build/cve_lane/6_place.odb
 	python3 flow/check_floorplan.py cve_lane build/cve_lane/6_place.odb
 
+include flow/views.mk
 include tests/tests.mk
 include checks/checks.mk

@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # Targets that sign-off does not measure. Inputs default to the final
-# databases and to what sign-off writes under its own out folder at each
-# level: the final netlist and the parasitics of each corner.
+# databases, to the hand-off views and to what sign-off writes under its own
+# out folder at each level: the final netlist and the parasitics of each
+# corner.
 CHECK_THREADS ?= 2
 CHECK_OUT ?= build/checks
 CHECK_LANE_DB ?= build/cve_lane/final.odb
@@ -14,6 +15,7 @@ CHECK_TOP_SPEF_FF ?= $(CHECK_SIGNOFF)/cve_top/parasitics/FF.spef
 CHECK_LANE_NETLIST ?= $(CHECK_SIGNOFF)/cve_lane/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/cve_top/layout/final.v
 CHECK_LANE_VIEWS ?= build/cve_lane/views
+CHECK_TOP_VIEWS ?= build/cve_top/views
 
 # --before-routing reports the signal layers of placed databases unjudged.
 TARGETS_FLAGS ?=
@@ -21,7 +23,7 @@ TARGETS_FLAGS ?=
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_STA := sta -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-targets check-clock flat-timing
+.PHONY: check-targets check-clock flat-timing check-model
 
 # FLOORPLAN, VT AND LAYER TARGETS
 check-targets:
@@ -60,4 +62,20 @@ flat-timing:
 	  TOP_SPEF=$(CHECK_TOP_SPEF_FF) LANE_SPEF=$(CHECK_LANE_SPEF_FF) REPORT=$(CHECK_OUT)/flat_timing \
 	  $(CHECK_STA) checks/flat_timing.tcl > $(CHECK_OUT)/flat_timing_ff.log 2>&1 || status=1; \
 	grep '^flat_timing:' $(CHECK_OUT)/flat_timing_ff.log || tail -n 5 $(CHECK_OUT)/flat_timing_ff.log; \
+	exit $$status
+
+# TIMING MODEL
+# Two sta sessions a corner: the routed top flat with its parasitics, then
+# its own timing model of that corner, each port's figures compared.
+check-model:
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	for corner in ss tt ff; do \
+	  CORNER=$$corner SIDE=flat VIEWS=$(CHECK_TOP_VIEWS) LANE_VIEWS=$(CHECK_LANE_VIEWS) REPORT=$(CHECK_OUT)/model_check \
+	    $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_flat_$$corner.log 2>&1 || status=1; \
+	  grep '^model_check:' $(CHECK_OUT)/model_check_flat_$$corner.log || tail -n 5 $(CHECK_OUT)/model_check_flat_$$corner.log; \
+	  CORNER=$$corner SIDE=model VIEWS=$(CHECK_TOP_VIEWS) REPORT=$(CHECK_OUT)/model_check \
+	    $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_$$corner.log 2>&1 || status=1; \
+	  grep '^model_check:' $(CHECK_OUT)/model_check_$$corner.log || tail -n 5 $(CHECK_OUT)/model_check_$$corner.log; \
+	done; \
 	exit $$status

@@ -2,12 +2,16 @@
 #        openroad -no_init -exit -threads 2 checks/clock_tree.tcl
 
 # LIMITS
-# The paths between the levels share only the clock port and the trunk, so
-# the 5% early and late derates act on nearly all of both clock paths and cost
-# about a tenth of the insertion delay in hold slack. At 210 ps at FF that is
-# about 21 ps, which is all that the top's 30 to 40 ps clock-to-output leaves
-# after the 8 ps hold uncertainty. The same tree is about 1.65 times slower at
-# SS.
+# A path between the levels is launched and captured through two clock paths
+# that share the tree from the port down to the last buffer that the lane and
+# the top registers facing it have in common. Common path pessimism removal
+# cancels the derates there, and below it the 5% early and late derates cost
+# about a tenth of the two branches' delay in hold slack. At 210 ps at FF that
+# is about 21 ps, which is all that the top's 30 to 40 ps clock-to-output
+# leaves after the 8 ps hold uncertainty. The same tree is about 1.65 times
+# slower at SS. The limit therefore holds the lane's whole tree and, at the
+# top, each lane's and its facing registers' branches below their common
+# buffer. The top's insertion from the port is reported for the chip's tree.
 set insertion_limit {ss 350.0 ff 210.0}
 
 # Skew is held to 5% of the 1,176 ps period, the share that the plan allows
@@ -151,9 +155,15 @@ foreach corner $corners {
   set greatest [tcl::mathfunc::max {*}$values]
   set skew [expr {$greatest - $least}]
   dict set figures $corner $mean
-  verdict [expr {$mean <= [dict get $insertion_limit $corner]}] "$design insertion delay [string toupper $corner]" \
-    [format "mean %.1f ps from the clock port over %d registers, %.1f to %.1f ps" $mean [llength $values] $least $greatest] \
-    [format "at most %.0f ps" [dict get $insertion_limit $corner]]
+  set insertion_line [format "mean %.1f ps from the clock port over %d registers, %.1f to %.1f ps" $mean [llength $values] $least $greatest]
+  if {$design eq "cve_lane"} {
+    verdict [expr {$mean <= [dict get $insertion_limit $corner]}] "$design insertion delay [string toupper $corner]" \
+      $insertion_line [format "at most %.0f ps" [dict get $insertion_limit $corner]]
+  } else {
+    set line [format "clock_tree: INFO %s insertion delay %s: %s" $design [string toupper $corner] $insertion_line]
+    puts $line
+    lappend lines $line
+  }
   verdict [expr {$skew <= [dict get $skew_limit $corner]}] "$design skew [string toupper $corner]" \
     [format "%.1f ps" $skew] [format "at most %.1f ps" [dict get $skew_limit $corner]]
 }
@@ -177,6 +187,30 @@ if {$design eq "cve_top"} {
     if {![dict exists $lane_insertion $corner]} {
       give_up "$lane_clock gives no lane insertion delay at $corner"
     }
+  }
+
+  # Nets from a clock pin up to the port, through buffers and clock gates
+  proc clock_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      lappend chain $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    return $chain
+  }
+
+  proc db_iterm {pin} {
+    lassign [sta::sta_to_db_pin $pin] iterm
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      give_up "no database pin for [get_full_name $pin]"
+    }
+    return $iterm
   }
 
   set register_clocks {}
@@ -209,6 +243,20 @@ if {$design eq "cve_top"} {
       give_up "$lane has no clk pin"
     }
     set pin_times [::clock_arrival::at_vertex [lindex [$lane_pin vertices] 0] rise 1]
+
+    # The deepest net on the lane's clock path that every facing register's
+    # clock path also takes
+    set shared [clock_chain [db_iterm $lane_pin]]
+    dict for {name pin} $facing {
+      set chain [clock_chain [db_iterm $pin]]
+      set shared [lmap net $shared {if {$net ni $chain} continue; set net}]
+    }
+    if {![llength $shared]} {
+      give_up "$lane and the top registers facing it share no clock net"
+    }
+    set common [[[lindex $shared 0] getFirstOutput] getInst]
+    set common_pin [sta::find_pin [$common getName]/[[[[lindex $shared 0] getFirstOutput] getMTerm] getName]]
+    set common_times [::clock_arrival::at_vertex [lindex [$common_pin vertices] 0] rise 1]
     foreach corner $corners {
       set values {}
       dict for {name pin} $facing {
@@ -229,6 +277,16 @@ if {$design eq "cve_top"} {
           $lane_arrival $pin_arrival [dict get $lane_insertion $corner] [llength $values] $top_mean \
           [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $difference] \
         [format "within %.0f ps" $boundary_limit]
+
+      if {![dict exists $common_times clk $corner]} {
+        give_up "no clock arrival at [$common getName] at $corner"
+      }
+      set common_arrival [sta::time_sta_ui [dict get $common_times clk $corner]]
+      set below [expr {max($lane_arrival, $top_mean) - $common_arrival}]
+      verdict [expr {$below <= [dict get $insertion_limit $corner]}] "$lane insertion below the shared clock [string toupper $corner]" \
+        [format "%.1f ps below %s at %.1f ps (lane registers %.1f, facing top registers %.1f)" \
+          $below [$common getName] $common_arrival $lane_arrival $top_mean] \
+        [format "at most %.0f ps" [dict get $insertion_limit $corner]]
     }
   }
 }

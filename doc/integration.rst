@@ -8,40 +8,170 @@ interface*, and the way the block is built in *Ledbury-CVE plan*.
 Hand-off views
 --------------
 
-The Makefile builds these views from the committed sources. Nothing below is
-committed, since each is a build result.
+``make views`` writes the views of both levels from their final databases
+into ``build/cve_lane/views/`` and ``build/cve_top/views/``, and ``make
+signoff`` builds them as well. Nothing there is committed, since each file is
+a build result. The lane's abstract, timing models and insertion delay are
+also inputs of the top's own flow.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in ``build/<level>/views/``
+     - source
    * - layout
-     - ``build/cve_top/final.gds`` (the lanes' layout merged in),
-       ``build/cve_lane/final.gds``
-   * - lane abstract
-     - ``build/cve_lane/views/cve_lane.lef``
-   * - lane timing models
-     - ``build/cve_lane/views/cve_lane_{ss,tt,ff}.lib``, one OpenROAD session
-       for each corner
+     - ``<level>.gds``
+     - copy of ``build/<level>/final.gds``; the top's has the lanes' layout
+       merged in
+   * - abstract
+     - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session,
+       checked by ``flow/abstract.tcl``
+   * - timing models
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
    * - netlist
-     - ``build/<level>/final.v``
+     - ``<level>.v``
+     - copy of ``build/<level>/final.v``
    * - parasitics
-     - ``build/<level>/final.spef``
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - the flow's extraction of the routed design
    * - constraints
-     - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``write_sdc`` after reading ``constraints/<level>.<mode>.sdc``
+   * - clock insertion
+     - ``<level>_ss.insertion`` and the other corners
+     - mean clock arrival at the registers, in ps
 
-The top's own abstract and timing models are not yet built by the Makefile;
-they follow once the top signs off. The lane's views are written from the
-routed lane and the top is built on them. Every timing model rests on the
-typical-only views of the SRAM macros, with a 10% derate, so every figure
-through a macro is an estimate.
+Each corner's session reads only that corner's cell libraries (at the top,
+also the lane's model of that corner) and that corner's parasitics. ASAP7 has
+one extraction rule set, so the three SPEF files hold the same extraction
+under each corner's name. The SDC is read without its outside drivers,
+because ``write_timing_model`` would count the clock port's driving cell into
+every arc. The models carry no derate, since
+``write_timing_model`` sets the SDC's derates aside, so the chip's own OCV
+applies to them. The block's clock tree is in each model as the clock pin's
+clock tree path, so the chip must time the model with propagated clocks: with
+an ideal clock the timer takes the tree out of every arc.
+
+Every timing model rests on the typical-only views of the SRAM macros, so
+every figure through a macro is an estimate. The 10% derate that the flow puts
+on the macros is set aside with the other derates.
+
+The constraints files are the committed SDC read on the routed design at SS
+with its parasitics and written out resolved. Each port budget then names the
+register at the mean clock arrival as its reference pin, so the files need no
+script from outside the hand-off. They name the final netlist's own pins and
+hold for that netlist only.
+
+The abstract carries every signal pin on the edge and layer that the pin file
+gives, ``VDD`` and ``VSS`` as pins on the level's top supply layer (M6 for
+the lane, M9 for the top), and obstructions over the core on every layer up
+to the highest signal layer (M6 for the lane, M7 for the top). Above that,
+every strap of the top's M8 and M9 grid lies under an obstruction or is part
+of a supply pin. ``write_abstract_lef -bloat_occupied_layers`` gives all of
+this as it stands, so the abstract is not edited. Its obstructions cover each
+occupied layer whole: the top's cover the die on M1 to M9, and the chip can't
+route over the block on M8 and M9 between the grid's straps either. The
+session that writes the abstract checks it against the database and the pin
+file, and fails where a pin is missing, off its edge or layer, out of order or
+more than 1 um from the place that the pin file ties it to, where a supply
+pin is missing, or where a layer or a strap is left open.
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+``make check-model`` compares the top's timing model of each corner with the
+routed top timed flat at that corner (``checks/model_check.tcl``). The flat
+side reads the top's netlist and SPEF from the views, with the lanes as their
+own models of that corner, and the functional SDC as the models are written:
+no outside driver, no derate and no clock uncertainty, since the model
+carries neither. The model side instances the model in a wrapper with the same
+ports, propagated clocks and the same output loads. For every port the check
+takes these figures, in ps from the clock's edge at its port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+   * - input
+     - latest arrival that meets setup at its first registers, and earliest
+       that meets hold
+   * - output
+     - latest and earliest arrival from its last registers
+
+A figure that differs by more than 5 ps fails, and so does a figure that one
+side has and the other has not, a missing file or a line that can't be read.
+The two asynchronous reset inputs, whose paths end on a path delay without
+clock latency, and the 28 ports that carry no clocked path in the functional
+mode (``scan_en``, ``test_mode`` and the result word's reserved bits) are
+listed but not timed. The tolerance is below the 8 ps hold uncertainty, so a
+model that passes moves no figure by more than the margin that the
+uncertainty already keeps. The faults that the check is there for are larger.
+At SS, a top model written with the outside drivers in the SDC put 738 of
+the 740 figures over (up to 58 ps on the core ports and 50 to 60 ps on the
+ring ports), and with the FF model read as the SS one 706 were over, by up to
+299 ps.
+
+The check was run on the top's final database, with the views that ``make
+views`` wrote from it. Through the model, every figure agrees with the flat
+design but the outputs' earliest arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup, 275 ports
+     - input hold, 275 ports
+     - output latest, 95 ports
+     - output earliest, 95 ports
+   * - SS
+     - -0.1 ps
+     - 0.0 ps
+     - -0.6 ps
+     - +199.7 ps, 79 ports over
+   * - TT
+     - 0.0 ps
+     - 0.0 ps
+     - -0.6 ps
+     - +148.1 ps, 79 ports over
+   * - FF
+     - 0.0 ps
+     - 0.0 ps
+     - -0.5 ps
+     - +119.0 ps, 76 ports over
+
+Each figure is the worst difference, model minus flat. ``write_timing_model``
+writes one table for each arc, from the latest path, so a model gives each
+output's earliest change as late as its latest one for that edge. Through the
+model the outputs change later than they can, by 8.5 to 14.6 ps on
+``res_data`` at FF and by 119.0 ps on ``cmp_tready``, whose earliest path is
+much shorter than its latest. Hold checks of the chip on the top's outputs
+are optimistic by that much. In the flat design at FF the earliest arrival is
+267.8 ps after the edge at ``clk`` on the core outputs and 159.9 ps after the
+edge at ``ring_clk`` on the ring outputs, which leaves the receiving registers
+a wide margin, but the chip must time hold on these ports flat or with the
+figures of ``build/checks/model_check``, not through the model alone. The
+check fails on these figures until the models carry an early table.
+
+The lane's models show the same, 6.9 to 11.0 ps at FF on its outputs. The
+top's own flow and sign-off time the lanes through those models, so they read
+the hold of the top's registers that capture the lanes' outputs up to 11 ps
+optimistic at FF. The flat timing across the hierarchy is the check that
+counts there.
 
 Pins
 ----
 
 Pin order and edges are set by the committed pin files ``flow/pins/cve_top.pins``
-and ``flow/pins/cve_lane.pins``.
+and ``flow/pins/cve_lane.pins``. The streams enter on the south edge and the
+results leave on the north edge. The clock enters at the middle of the south
+edge, under the root of the top's clock tree, with the top's chain 1 beside
+it. Each lane's chain ports sit on the edge next to that lane: lane 0's on the
+west edge, lane 1's and lane 2's on the south edge under the lane's own chain
+pins, and lane 3's on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -52,19 +182,311 @@ and ``flow/pins/cve_lane.pins``.
    * - south
      - ``src_*``, ``cmp_*``
      - 470 ps each way; the compressors abut
+   * - south
+     - ``clk``, chains 1 and 8 to 15
+     - chains: scan at 100 MHz
    * - north
      - ``res_*``
      - 590 ps each way
    * - west
-     - ``ring_*``, ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_*``
      - 4 ns each way, ``ring_clk`` domain
+   * - west
+     - chains 3, 0 and 4 to 7
+     - scan at 100 MHz, chain 3 in the ``ring_clk`` domain
    * - east
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, the other
-       ``scan_in`` and ``scan_out`` bits
+     - ``rst_n``, ``test_mode``, ``scan_en``, chains 2 and 16 to 19
      - scan at 100 MHz
 
-Signal pins are on M4 and M5. Inputs are timed with a ``BUFx2_ASAP7_75t_R``
-driver and outputs with a 5 fF load (10 fF on ``ring_out_*``).
+Chain *n* is ``scan_in[n]`` and ``scan_out[n]``. Inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load (10 fF on
+``ring_out_*``).
+
+.. pin-table start
+
+These tables are written by ``flow/pin_table.py`` from ``build/cve_top/final.odb``
+(``make pin-table``). The die of ``cve_top`` is 436.48 x 211.68 um
+and has 402 signal pins. Positions are pin centres along the edge, from
+the die's south-west corner. A bus row lists its bits in their order along
+the edge.
+
+.. list-table:: South edge, west to east (241 pins)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - direction
+     - layer
+     - position (um)
+   * - ``src_tvalid``
+     - 1
+     - in
+     - M5
+     - 5.964
+   * - ``src_tready``
+     - 1
+     - out
+     - M5
+     - 7.740
+   * - ``src_tlast``
+     - 1
+     - in
+     - M5
+     - 9.516
+   * - ``src_tuser[0:15]``
+     - 16
+     - in
+     - M5
+     - 11.292 to 37.788
+   * - ``src_tdata[0:53]``
+     - 54
+     - in
+     - M5
+     - 39.564 to 133.308
+   * - ``scan_in[8:11]``
+     - 4
+     - in
+     - M5
+     - 133.980 to 134.652
+   * - ``src_tdata[54:86]``
+     - 33
+     - in
+     - M5
+     - 135.084 to 191.724
+   * - ``scan_out[8:11]``
+     - 4
+     - out
+     - M5
+     - 192.636 to 193.260
+   * - ``src_tdata[87:99]``
+     - 13
+     - in
+     - M5
+     - 193.452 to 214.716
+   * - ``scan_in[1]``
+     - 1
+     - in
+     - M5
+     - 216.012
+   * - ``src_tdata[100:101]``
+     - 2
+     - in
+     - M5
+     - 216.492 to 218.124
+   * - ``clk``
+     - 1
+     - in
+     - M5
+     - 218.220
+   * - ``src_tdata[102]``
+     - 1
+     - in
+     - M5
+     - 219.996
+   * - ``scan_out[1]``
+     - 1
+     - out
+     - M5
+     - 220.524
+   * - ``src_tdata[103:115]``
+     - 13
+     - in
+     - M5
+     - 221.772 to 242.940
+   * - ``scan_in[12:15]``
+     - 4
+     - in
+     - M5
+     - 243.036 to 243.708
+   * - ``src_tdata[116:127]``
+     - 12
+     - in
+     - M5
+     - 244.764 to 264.252
+   * - ``cmp_tvalid``
+     - 1
+     - in
+     - M5
+     - 265.980
+   * - ``cmp_tready``
+     - 1
+     - out
+     - M5
+     - 267.756
+   * - ``cmp_tlast``
+     - 1
+     - in
+     - M5
+     - 269.532
+   * - ``cmp_tkeep[0:7]``
+     - 8
+     - in
+     - M5
+     - 271.308 to 283.692
+   * - ``cmp_tdata[0:9]``
+     - 10
+     - in
+     - M5
+     - 285.468 to 301.404
+   * - ``scan_out[12:15]``
+     - 4
+     - out
+     - M5
+     - 301.692 to 302.316
+   * - ``cmp_tdata[10:63]``
+     - 54
+     - in
+     - M5
+     - 303.132 to 396.924
+
+.. list-table:: North edge, west to east (66 pins)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - direction
+     - layer
+     - position (um)
+   * - ``res_valid``
+     - 1
+     - out
+     - M5
+     - 169.020
+   * - ``res_ready``
+     - 1
+     - in
+     - M5
+     - 170.508
+   * - ``res_data[0:63]``
+     - 64
+     - out
+     - M5
+     - 172.044 to 267.468
+
+.. list-table:: West edge, south to north (82 pins)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - direction
+     - layer
+     - position (um)
+   * - ``ring_clk``
+     - 1
+     - in
+     - M4
+     - 3.372
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - M4
+     - 3.900
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - M4
+     - 4.428
+   * - ``ring_in_first``
+     - 1
+     - in
+     - M4
+     - 4.956
+   * - ``ring_in_data[0:31]``
+     - 32
+     - in
+     - M4
+     - 5.484 to 22.140
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - M4
+     - 22.716
+   * - ``ring_out_first``
+     - 1
+     - out
+     - M4
+     - 23.244
+   * - ``ring_out_data[0:31]``
+     - 32
+     - out
+     - M4
+     - 23.772 to 40.428
+   * - ``scan_in[3]``
+     - 1
+     - in
+     - M4
+     - 40.956
+   * - ``scan_out[3]``
+     - 1
+     - out
+     - M4
+     - 41.484
+   * - ``scan_in[0]``
+     - 1
+     - in
+     - M4
+     - 42.012
+   * - ``scan_out[0]``
+     - 1
+     - out
+     - M4
+     - 42.588
+   * - ``scan_in[4:7]``
+     - 4
+     - in
+     - M4
+     - 43.116 to 44.700
+   * - ``scan_out[4:7]``
+     - 4
+     - out
+     - M4
+     - 45.276 to 46.860
+
+.. list-table:: East edge, south to north (13 pins)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - direction
+     - layer
+     - position (um)
+   * - ``rst_n``
+     - 1
+     - in
+     - M4
+     - 4.764
+   * - ``test_mode``
+     - 1
+     - in
+     - M4
+     - 8.172
+   * - ``scan_en``
+     - 1
+     - in
+     - M4
+     - 11.532
+   * - ``scan_in[2]``
+     - 1
+     - in
+     - M4
+     - 14.940
+   * - ``scan_out[2]``
+     - 1
+     - out
+     - M4
+     - 18.348
+   * - ``scan_in[16:19]``
+     - 4
+     - in
+     - M4
+     - 21.708 to 31.884
+   * - ``scan_out[16:19]``
+     - 4
+     - out
+     - M4
+     - 35.292 to 45.468
+
+.. pin-table end
 
 Clocks and resets
 -----------------

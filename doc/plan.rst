@@ -554,11 +554,30 @@ The specification sets no figure for the trees, so we hold each level to
 limits of our own, which the project's clock check measures after the tree:
 
 - skew at the registers at most 58.8 ps (5% of the period) at SS and FF;
-- insertion delay at most 350 ps at SS and 210 ps at FF, which keeps the
-  derated share of the insertion within about a tenth of the hold margin;
+- insertion delay at most 350 ps at SS and 210 ps at FF below the last
+  buffer that a lane and the top registers facing it share, and for the
+  lane's own tree;
 - the top's lane-facing registers clocked within 20 ps of the lanes'
   registers (design review R8), about what the boundary paths keep of hold
   margin at FF.
+
+The insertion limit protects the hold margin of the paths between the
+levels. Their launch and capture clocks share the tree down to the last
+common buffer, where common path pessimism removal cancels the 5% early and
+late derates, and below it the derates cost about a tenth of the two
+branches' delay in hold slack. 210 ps at FF costs about 21 ps, which is what
+30 to 40 ps of clock-to-output leaves after the 8 ps hold uncertainty. The
+first form of the limit held the whole insertion from the ``clk`` pin to
+350 ps and 210 ps. With the lanes matched to the top registers facing them,
+that is out of reach: the lanes' own trees take 190 ps at SS and 121 ps at
+FF (run R6), and the top's tree from the pin to a lane's pin another 164 to
+192 ps at SS and 100 to 117 ps at FF (run T11), so the top's registers are
+clocked about 357 ps (SS) and 214 ps (FF) after the pin. Of that, the root
+buffer's 53 ps (SS) and 26 ps (FF) is shared and costs no hold margin. The
+limit is therefore held below the shared buffer, where T11 measured 302 to
+306 ps at SS and 195 to 199 ps at FF. The flat timing check across the
+hierarchy is the proof that the boundary keeps its hold margin (T11: +39.0 ps
+across the boundary at FF).
 
 Floorplan
 ---------

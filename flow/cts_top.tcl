@@ -157,6 +157,78 @@ foreach iterm [$clock_net getITerms] {
 set tap_nets [lmap tap $taps {lindex $tap 2}]
 puts "cts: [llength $tap_nets] taps take $moved sinks"
 
+# CLOCK GATES COPIED BY TAP
+# One gate's registers can spread along the whole strip, such as the source
+# port's beat registers over the source pins, and the gate's own tree then
+# spread them by 65 ps at SS (run T11). A gate on a tap is therefore copied
+# for every other tap nearest to at least gate_split_minimum of its
+# registers, and the copy clocks those registers from their middle. Copies
+# share the gate's enable and test enable.
+set gate_split_minimum 8
+proc nearest_tap {x y} {
+  global taps
+  set best ""
+  set best_distance inf
+  foreach tap $taps {
+    lassign $tap tap_x tap_y net
+    set distance [expr {abs([microns $tap_x] - $x) + abs([microns $tap_y] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  # Gates of the ring clock and gates behind other gates stay as they are.
+  set own_tap [[$gate findITerm CLK] getNet]
+  if {$own_tap ni $tap_nets} continue
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_centre $iterm] x y
+    dict lappend groups [[nearest_tap $x $y] getName] $iterm
+  }
+  set index 0
+  dict for {tap_name pins} $groups {
+    if {$tap_name eq [$own_tap getName] || [llength $pins] < $gate_split_minimum} continue
+    incr index
+    set name "[$gate getName]_tap$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm CLK] connect [$block findNet $tap_name]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [new_clock_net ${name}_gclk]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+  }
+}
+puts "cts: $copies clock gate copies for registers at other taps"
+
 # The tree's buffers are legalized before anything is measured on them.
 detailed_placement
 

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_clock_slew 56
+set eco_repeater BUFx4_ASAP7_75t_L
 set clock_upsizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -55,6 +56,28 @@ proc slow_clock_pins {} {
     }
   }
   return $pins
+}
+
+# Signal nets with load pins over the slew limit on extracted wires, each
+# with those pins
+proc slow_signal_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    lassign [sta::sta_to_db_pin $pin] iterm
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    dict lappend nets [$net getName] $iterm
+  }
+  return $nets
 }
 
 proc report_state {name} {
@@ -112,6 +135,38 @@ if {$needs_eco} {
   puts "eco: $upsized clock buffers upsized"
 
   # SIGNALS
+  # The global route's estimate left some long nets under the slew limit that
+  # extraction puts over it, and repair_design sees no extracted wires here
+  # (EST-0027, run T11). Each such net gets a buffer half way between its
+  # driver and its slow loads, which then hang on the buffer.
+  set repeaters 0
+  dict for {name pins} [slow_signal_nets] {
+    set net [$block findNet $name]
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach iterm $pins {
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [iterm_centre $driver] from_x from_y
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {($from_x + $sum_x / [llength $pins]) / 2}]
+    set y [expr {($from_y + $sum_y / [llength $pins]) / 2}]
+    incr repeaters
+    insert_buffer -buffer_cell $eco_repeater -net [get_nets $name] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_repeater$repeaters -net_name eco_repeater${repeaters}_net
+  }
+  puts "eco: $repeaters repeaters on slow signal nets"
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   set hold_margin $eco_hold_margin

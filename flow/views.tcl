@@ -7,15 +7,22 @@ set_rc
 set ::clock_tree_built 1
 set ::writing_views 1
 read_sdc constraints/$design.func.sdc
-read_spef $out/final.spef
+read_spef $out/views/${design}_$corner.spef
 
-# VIEWS
+# TIMING MODEL
 # One corner a session, so that each Liberty view keeps its own
-# clock-to-output times. The SDC sets no outside driver here.
-file mkdir $out/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+# clock-to-output times. The SDC sets no outside driver here. The model is
+# written before any other timing query of the session: written after the
+# insertion delay below, the top's clock-to-output times came out up to 27 ps
+# late at SS. It takes its own name only at the end, so that make finds no
+# model from a session that failed.
+set model $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model.part
+
+# ABSTRACT
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  source flow/abstract.tcl
 }
 
 # INSERTION DELAY
@@ -25,3 +32,5 @@ set handle [open $out/views/${design}_$corner.insertion w]
 puts $handle [format %.1f $insertion]
 close $handle
 puts [format "views: %s insertion delay %.1f ps" $corner $insertion]
+
+file rename -force $model.part $model

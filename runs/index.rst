@@ -133,6 +133,26 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 14,185 um², 56.5%
      - lane-hold-cells-outline
+   * - lane
+     - R5
+     - GDS, views, whole sign-off (failed)
+     - +70.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 14,185 um², 56.5%
+     - closure-clock-pins
+   * - lane
+     - R6
+     - GDS, views, whole sign-off
+     - +68.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 14,185 um², 56.5%
+     - closure-clock-pins
    * - top
      - T1
      - placement
@@ -223,6 +243,26 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.7%
      - top-own-clock-tree
+   * - top
+     - T10
+     - GDS, power and IR
+     - +34.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-clock-pins
+   * - top
+     - T11
+     - GDS, sign-off without drc, power and IR
+     - +25.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-clock-pins
 
 Records:
 
@@ -241,6 +281,12 @@ Records:
   growth and hold repair with delay cells.
 - ``top-own-clock-tree.rst``: T6 to T9, the top's own clock tree on R4's
   lane views.
+- ``lane-mutants.rst``: the lane's five mutant survivors, none visible at its
+  ports.
+- ``closure-clock-pins.rst``: R5, R6 and T10 onwards, the clock pin at the
+  middle of the south edge, chain ports next to their lanes, the ECO stage,
+  the lane's gate clusters, the top's SRAM clock buffers, gate copies and
+  power grid.
 
 R2's, R3's, R4's and T6's to T9's figures in the table are sign-off's, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

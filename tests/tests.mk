@@ -1,7 +1,7 @@
 # TESTS
 # make ci is the test command of the README and of continuous integration.
 
-.PHONY: ci test-model latency fourstate function function-lane function-top
+.PHONY: ci test-model latency latency-netlist fourstate function function-lane function-top
 
 CI_STEPS := test-model latency fourstate function-lane function-top ci-flow
 
@@ -10,6 +10,12 @@ test-model:
 
 latency:
 	tests/latency/run.sh
+
+# The netlist is seen at the lane's ports only, beside the RTL lane.
+LATENCY_NETLIST ?= build/cve_lane/final.v
+
+latency-netlist:
+	tests/latency/netlist.sh --netlist $(LATENCY_NETLIST)
 
 fourstate:
 	tests/fourstate/run.sh

@@ -41,15 +41,18 @@ set pin_layers {south M5 north M5 west M4 east M4}
 # land on their M6 supply pins. The M8 and M9 mesh follows the bumps, which
 # sit on a 40 um grid for each rail with VSS offset by half a pitch, so every
 # M8 and M9 strap runs under a row or column of bumps. M8 takes 2 um at most,
-# so three 1.6 um straps, 4 um apart, share each bump's line and cover about
-# 10 um of each 16 um pad. pdngen drops the middle strap at 3.2 um apart.
+# and pdngen drops the middle strap at 3.2 um apart, so 1.6 um straps stand
+# 4 um apart. Three of them under each bump left the south strip 2.77% low on
+# VSS at its south-west corner (run T10): the strip's foot is 30 to 40 um
+# from the first row of VSS bumps, and M9 and M7 carry its current down. Five
+# straps cover the whole 16 um pad.
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
 set bump_pitch 40.0
 set bump_offset 20.0                     ;# first VDD bump from the die's corner, both axes
 set mesh_width 1.6
-set mesh_lines {-4.0 0.0 4.0}
+set mesh_lines {-8.0 -4.0 0.0 4.0 8.0}
 set supply_pin_layer M9
 
 # PLACEMENT

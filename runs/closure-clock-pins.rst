@@ -1,0 +1,191 @@
+Closure: clock pin, chain ports, ECO stage, lane gate clusters and top grid
+=========================================================================
+
+T9 left five items open at the top: its clock insertion (541 ps at SS) and
+skew (92 ps) against the plan's own 350 ps and 58.8 ps, a flat-timing setup
+miss of 15.5 ps from ``scan_in[7]`` into lane 0, two clock pins over the slew
+limit beside the staging banks, and the power and IR checks, which the locked
+limits blocked until they stopped naming the 128x64 tables at the top. The
+runs below took them class by class. Every figure through an SRAM rests on its
+typical-only view and is an estimate.
+
+Clock pin and chain ports (T10)
+-------------------------------
+
+``clk`` moved from the east edge to the middle of the south edge, under the
+root of the top's tree, and the trunk shrank to the 24 um from the pin to the
+strip's middle. Each lane's four chain inputs and outputs moved next to that
+lane (lane 0 west, lane 3 east, lanes 1 and 2 on the south edge under the
+lane's own chain pins), and the top's own chains to the edges of the thirds
+of the die that they stitch. The pin files gained ``at`` and ``near`` places
+for single ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted)
+     - T9
+     - T10
+   * - top registers at SS, mean and spread
+     - 541 ps, 92 ps (clock check)
+     - 425.9 ps, 63.4 ps
+   * - top registers at FF, mean and spread
+     - 333 ps, 72 ps (clock check)
+     - 251.9 ps, 45.7 ps
+   * - lane clock pins at SS (CTS estimate)
+     -
+     - 203 to 208 ps
+
+The tree stages on the way to the lanes read, at SS:
+
+.. code-block:: text
+
+   cts: node top_clock_root: 31.4 ps SS, 17.2 ps FF
+   cts: node top_clock_centre: 62.9 ps SS, 35.7 ps FF
+   cts: node top_clock_hww: 175.7 ps SS, 107.3 ps FF
+   cts: ss u_lane0: pin 205.8 ps, registers 425.3 ps, 162 facing top registers 434.7 ps, difference -9.4 ps
+
+Each 60 um stage of BUFx12f cost 27 to 33 ps and its wire 7 to 9 ps. Below
+the lane pins the lane's own 220 ps followed, about half of the insertion.
+
+ECO stage (R5, T10)
+-------------------
+
+A scripted ECO stage (``flow/eco.tcl``) now runs between detailed routing and
+the final database. It reads the routed database at SS, TT and FF with its
+extracted wires, and repairs setup, hold and slew misses and clock pins over
+56 ps at TT in place, routing only the nets that it touched. Its first
+version extracted the database in its own session, which drops the router's
+patches, and the lane's sign-off run of R5 then failed routing, DRC and LVS:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 18 items passed
+   fail rules/Min_Area/M2: 7139 in .../routing/violations.txt
+   FAIL  lvs          6 of 7 items passed
+   fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The routed database is now extracted by ``flow/extract.tcl`` in a session of
+its own, and the ECO session writes its database before it extracts again.
+On T10 the stage found both clock pins of T9's class over its limit and hold
+at FF 4.8 ps, upsized the two leaf buffers (BUFx16f to BUFx24), repaired
+hold to 8.2 ps and left the clock pins where they were: the cause was not the
+leaf buffer.
+
+Clock-pin slew (T10, T11)
+-------------------------
+
+The slow pins sat on leaves that also clocked a staging SRAM:
+
+.. code-block:: text
+
+   73.4 u_staging3.u_odd_bank.u_macro/clk net clknet_1_1__leaf_top_clock_heee_clk_regs driver ... at 385.7 21.9, sink at 414.6 5.1, 5 sinks
+   70.2 u_staging3.read_count[3]$_SDFF_PN0_/CLK net clknet_2_3__leaf_top_clock_hewe_clk_regs driver ... at 324.3 35.9, sink at 302.0 46.2, 9 sinks
+
+The SRAM's clock pin is at the foot of the 42 um macro, so a leaf whose
+registers sit above the macro drew its wire 40 um down the macro's side, and
+its far registers saw 70 ps at TT. From T11 each SRAM takes a BUFx8 of its
+own by its clock pin, driven from the net that feeds its nearest leaf's
+buffer. T11's ECO stage found no clock pin over 56 ps at TT, and sign-off's
+clocks check passed its slew items.
+
+Lane clock gates (R6)
+---------------------
+
+The lane's insertion was set by its slowest branch: the literal store's
+clock gate, with 1,144 registers, shared a gate-tree leaf with copy A's gates
+27 um away, and the builder delayed every other branch to match it (13 delay
+buffers). Clock-gate clusters of at most four gates over 24 um give each
+group of gates a leaf of its own. Measured on the placed lane before repair,
+then on the routed lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5
+     - R6
+   * - lane registers at SS, mean and spread (placed, no driver)
+     - 227.1 ps, 28.6 ps
+     - 193.9 ps, 31.8 ps
+   * - insertion in the timing views, SS / TT / FF
+     - 219.5 / 167.1 / 137.8 ps
+     - 190.3 / 146.0 / 120.9 ps
+   * - sign-off setup SS / hold FF
+     - +70.5 / +11.1 ps (flow)
+     - +68.8 / +12.4 ps
+   * - clock slew at TT, skew
+     -
+     - 45.2 ps, 30.5 ps
+   * - hold cells, placed cells
+     - 4,119, 30,182
+     - 4,057, 30,141
+
+R6's whole sign-off run gave ``SIGNOFF PASS cve_lane: 29 passed``, with the
+outline goal met (14,714.9 um2) and the mutants at 26 of 30 and 19 of 20.
+
+Top tree stages (T11)
+---------------------
+
+T11 put the root buffer on the spine under the pin, ran each half of the
+first level as one stage, and hung the lanes on the first level. It gave
+back less than the placed estimate promised, because the 107 um runs' wire
+delay grew with the stage it replaced:
+
+.. code-block:: text
+
+   cts: node top_clock_root: 67.5 ps SS, 33.4 ps FF
+   cts: node top_clock_hw: 135.8 ps SS, 79.6 ps FF
+   cts: ss u_lane0: pin 192.0 ps, registers 382.3 ps, 162 facing top registers 376.2 ps, difference +6.1 ps
+   cts: ff u_lane0: pin 117.3 ps, registers 238.2 ps, 162 facing top registers 224.6 ps, difference +13.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted)
+     - T10
+     - T11
+   * - top registers at SS, mean and spread
+     - 425.9 ps, 63.4 ps
+     - 356.8 ps, 68.3 ps
+   * - top registers at FF, mean and spread
+     - 251.9 ps, 45.7 ps
+     - 213.7 ps, 45.0 ps
+   * - setup SS / hold FF after the ECO stage
+     - +34.5 / +8.2 ps
+     - +25.5 / +6.0 ps
+
+T11's sign-off run without drc, power and IR passed slack (45 items), clocks
+(the slew row of T9 no longer fails), routing, LVS and levels, and failed
+electrical on 14 pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 14 pins over; worst _13629_/B1 0.3483 ns (at most 0.32), _13653_/B1 0.3482 ns (at most 0.32)
+
+Those are the 14 loads of one net whose driver stands in the centre channel
+and whose loads sit 105 um away in the channel between lanes 0 and 1. The
+flow's global route had read it under the flow's 240 ps; extraction put it
+over. The ECO stage's ``repair_design`` ran without extracted wires
+(``EST-0027 no estimated parasitics. Using wire load models``) and found 6
+of 27 such pins. The stage now puts a buffer half way between the driver of
+each slow signal net and its slow loads, from the extracted timing.
+
+Hold repair
+-----------
+
+Hold repair at the tree stage added 3,352 buffers to the top in T10. Walking
+each chain of hold cells to the pin that it serves:
+
+.. code-block:: text
+
+   hold insts 3508
+   SRAM 533 endpoints 533 buffers in series on their own net
+   SI 2138 endpoints 2202 buffers in series on their own net
+
+All but three are HB4xp67 delay cells, one on nearly every scan input of the
+top's own flops and one on each staging SRAM input. A stitched chain runs
+from one flop's QN straight into the next flop's SI, and the SRAMs' inputs
+need about 50 ps of hold at every corner. Both are the hold that scan shift
+and the macros need, at one cell a pin, so they were kept.
