@@ -102,8 +102,10 @@ it gives now. Open items are also listed in ``signoff/pending``.
        the south strip.
      - Flat timing across the hierarchy at FF, and the top's own hold and
        cell count after the clock tree.
-     - met in run T7: every lane within 20 ps of the top registers facing
-       it at SS and FF on extracted wires, and flat hold at SS and FF passes
+     - met in run T11 with the lanes of R6: every lane within +2.3 to
+       +13.8 ps of the top registers facing it at SS and FF on extracted
+       wires, and flat hold across the boundary +68.3 ps at SS and +39.0 ps
+       at FF
    * - R9
      - moderate
      - The literal table's address would have to reach the macro pins in the
@@ -120,7 +122,8 @@ it gives now. Open items are also listed in ``signoff/pending``.
      - Feed over each bump's 16 um pad footprint on M9, wider M8 and M9 under
        the bumps, and 3% shared as 0.5% lane and 2.5% top.
      - ``signoff run`` ir at both levels with the feed points of the plan.
-     - lane 0.23% (run R4); top not measurable with the locked limits
+     - lane 0.23% (run R6); top 1.86% on VDD and 2.10% on VSS (run T12,
+       five straps under each pad, after 2.77% on VSS with three in T10)
    * - R11
      - moderate
      - Symbols 286, 287, 30 and 31 never get a code once HLIT above 286 and

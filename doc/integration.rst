@@ -115,8 +115,8 @@ the 740 figures over (up to 58 ps on the core ports and 50 to 60 ps on the
 ring ports), and with the FF model read as the SS one 706 were over, by up to
 299 ps.
 
-The check was run on the top's final database, with the views that ``make
-views`` wrote from it. Through the model, every figure agrees with the flat
+The check was run on the top's final database of run T11, with the views
+that ``make views`` wrote from it. Through the model, every figure agrees with the flat
 design but the outputs' earliest arrival:
 
 .. list-table::
@@ -502,6 +502,58 @@ Clocks and resets
 - In ``test_mode`` the reset synchronizers are bypassed, so the reset pins
   reach the registers directly.
 
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pages and results
+     - configuration and counters
+     - ports while it is asserted
+   * - ``rst_n`` alone
+     - every page in flight is dropped; results not yet sent are lost
+     - ``CONTROL`` is kept; the counters clear, and their mirrors in the
+       ring domain clear through a synchronizer of their own
+     - ``src_tready``, ``cmp_tready`` and ``res_valid`` low, and both
+       ``tready`` stay low until the first configuration copy after the
+       release has landed
+   * - ``ring_rst_n`` alone
+     - untouched
+     - ``CONTROL`` returns to its reset value (engine and all lanes enabled);
+       the counters and mirrors keep their counts
+     - ring words are dropped, and after the release the node drops words up
+       to the next first-flagged word
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree balances against the delay from the ``clk`` pin to the
+block's registers. These are the mean arrivals that the views write, without
+an outside driver on the pin, from the extracted top of run T11 and lane of
+run R6. They rest on the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``cve_top`` registers
+     - ``cve_lane`` registers, from the lane's own pin
+   * - SS
+     - 332.3 ps
+     - 190.3 ps
+   * - TT
+     - 249.7 ps
+     - 146.0 ps
+   * - FF
+     - 203.4 ps
+     - 120.9 ps
+
+Every register of the block, lanes included, is clocked within the top's
+skew of the top figure; the lanes are matched to the top registers facing
+them within 20 ps. ``make views`` writes these figures again as
+``build/LEVEL/views/LEVEL_CORNER.insertion``.
+
 Register ring
 -------------
 
@@ -522,7 +574,28 @@ The static IR-drop limit of 3% for each rail is shared between the levels:
 0.5% for the lane grid and 2.5% for the top grid. The top's figure assumes the
 chip's bumps for each rail on a 40 um grid over the block, VSS offset by half a
 pitch in both directions, each with a 16 um pad feeding the M9 straps under it.
-A different bump grid needs the top's IR run again.
+A different bump grid needs the top's IR run again. The top's mesh puts five
+1.6 um M8 and M9 straps, 4 um apart, under each bump, and sign-off feeds each
+rail at fifteen points on them under every pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at TT
+     - lane (run R6)
+     - top (run T12)
+   * - power
+     - 47.7 mW
+     - 254.7 mW, each lane at its own 47.7 mW and each staging bank at 5 mW
+   * - worst static drop, VDD
+     - 0.232% (worst of both rails)
+     - 1.86%
+   * - worst static drop, VSS
+     - 
+     - 2.10%
+
+These are estimates: the SRAMs' power is the specification's figure, and the
+activity comes from the testbench's workload run without cell delays.
 
 Test
 ----
@@ -533,3 +606,28 @@ four lanes' chains in lane order. Shift runs both clocks at 100 MHz with
 ``scan_en`` and ``test_mode`` high. Chains are built from ASAP7 scan flops,
 which have only an inverted output, so each chain inverts the shifted data once
 for every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ports
+   * - 0, 1, 2 (the top's west, middle and east thirds)
+     - ``clk``
+     - 815, 815, 814
+     - west edge, middle of the south edge, east edge
+   * - 3 (the top's ring domain)
+     - ``ring_clk``
+     - 309
+     - west edge
+   * - 4 to 7, 8 to 11, 12 to 15, 16 to 19 (lanes 0 to 3)
+     - ``clk``
+     - 1,257, 1,257, 1,257, 1,256 in every lane
+     - next to the lane: west edge, south edge under lanes 1 and 2, east edge
+
+The chain lengths are those of run T11 and of the lanes of run R6, as the
+stitching logs give them. In functional mode the chain inputs keep half the
+period outside (588 ps) and the outputs a quarter (294 ps), so that no port
+is left without a budget.

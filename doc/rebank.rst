@@ -78,9 +78,8 @@ banks.
 
 ``flow/macro_count.py`` counts the instances of each macro master in the
 final netlists. A netlist's own module counts as a master in the netlists
-named after it, so the top's four lanes carry the lane's macros. On R5's lane
-netlist and the top's netlist built on R5's views (top run PLACEHOLDER, to be
-named in the run table):
+named after it, so the top's four lanes carry the lane's macros. On R6's lane
+netlist and the netlist of T11, the top built on R6's views:
 
 .. code-block:: text
 
@@ -109,17 +108,17 @@ named in the run table):
      - 4
      - 2
      - 6
-     - R5
+     - R6
    * - four lanes
      - 16
      - 8
      - 24
-     - R5
+     - R6
    * - top's own
      - 8
      -
      - 8
-     - top on R5's views
+     - T11, the top on R6's views
    * - block
      - 24
      - 8
@@ -153,7 +152,7 @@ copy A was renamed to the withdrawn shape:
    check_macros: FAIL cve_lane_withdrawn.v: names the withdrawn macro fakeram_256x128
    check_macros: FAIL cve_lane_withdrawn.v: instances fakeram_256x128, which is not in the run-time macro list
 
-The same script passes on the unchanged netlist and on R5's final netlist:
+The same script passes on the unchanged netlist and on R6's final netlist:
 
 .. code-block:: text
 
@@ -204,7 +203,7 @@ against 267 for one 256x128, 22 more in each lane and 44 more at the top.
      - 144.0 mW (estimate)
      - 144.0 mW
 
-The layout agrees: R5's final report gives ``macro_area_um2 3531.3`` in a lane
+The layout agrees: R6's final report gives ``macro_area_um2 3531.3`` in a lane
 core of 14,184.7 um², so the macros take 24.9% of the core. The top's final
 report gives ``macro_area_um2 64477.4``, which is the four lane dies
 (99.09 x 148.50 um each) and the 5,617.9 um² of the staging banks, 6.2% of the
@@ -269,13 +268,13 @@ own models.
      - 5 cycles on every match
      - 6
    * - ``make latency-netlist``
-     - R5 lane ``final.v`` beside the RTL lane
+     - R6 lane ``final.v`` beside the RTL lane
      - 4,054
      - 5 cycles on every match, as the RTL lane on the same runs
      - 6
 
 The RTL run counted 1,303, 1,565, 741 and 477 matches in lanes 0 to 3. The
-netlist run, on R5's netlist of 30,141 cells, printed every match's latency
+netlist run, on R6's netlist of 30,141 cells, printed every match's latency
 and took 195 s of simulation in four parts, after about 80 s of Verilator
 build. The mixed pages 8 and 12
 have no match. With a limit of four the netlist run fails, as it must:

@@ -189,3 +189,141 @@ top's own flops and one on each staging SRAM input. A stitched chain runs
 from one flop's QN straight into the next flop's SI, and the SRAMs' inputs
 need about 50 ps of hold at every corner. Both are the hold that scan shift
 and the macros need, at one cell a pin, so they were kept.
+
+ECO repeaters (trial on T11)
+----------------------------
+
+The ECO stage was run again on T11's routed database with the repeaters. It
+found the same 27 pins over the flow's 240 ps on extracted wires, in 6 nets,
+put a BUFx4 half way between each net's driver and its slow loads, routed
+the 6 nets again and read none over the limit afterwards:
+
+.. code-block:: text
+
+   eco: before: 0 clock pins over the ECO slew limit at TT, 27 slew and 0 capacitance violations
+   eco: 6 repeaters on slow signal nets
+   eco: after ss: setup 25.9 ps, hold 23.4 ps
+   eco: after: 0 clock pins over the ECO slew limit at TT, 0 slew and 0 capacitance violations
+
+Sign-off's electrical check has not yet read a top built with them.
+
+Power grid (T12)
+----------------
+
+T10's IR drop, with the lanes at their own run's 47.7 mW each and the
+staging banks at 5 mW, was 2.77% on VSS and 2.46% on VDD against the top's
+2.5%:
+
+.. code-block:: text
+
+   fail drop/VSS: 2.7719 % (at most 2.5), 19.4 mV at u_staging0.u_even_bank.u_macro (13.4, 25.92)
+
+The drop map (worst voltage in 40 um tiles) put the whole south strip 10 to
+19 mV down on VSS, and only the lane pins elsewhere:
+
+.. code-block:: text
+
+   VSS mV  y\x     0    40    80   120   160   200   240   280   320   360   400
+            40  12.7   3.3   5.8   4.9   4.9   5.9   4.6   2.2   3.3   3.2  10.8
+             0  19.4  10.5  12.2  11.9  10.2  12.3   9.9  11.3  12.6   9.9  16.6
+
+The first row of VSS bumps stands at y = 40 um, the top of the strip, so the
+strip's current runs 30 to 40 um down M9 and M7 to its foot, and the south
+west corner is farthest from any VSS bump. The feed assumption stays as the
+plan states it. T12 (T11 with the new grid, built in a worktree of its own)
+put five M8 and M9 straps of 1.6 um, 4 um apart, under each bump in place of
+three, which covers the whole 16 um pad, and sign-off's IR check was fed at
+fifteen points a pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, power and ir only)
+     - T10
+     - T12
+   * - power at TT
+     - 254.8 mW
+     - 254.7 mW
+   * - VDD drop, worst
+     - 2.46% (17.2 mV, lane 1)
+     - 1.86% (13.0 mV, lane 1)
+   * - VSS drop, worst
+     - 2.77% (19.4 mV, staging bank of lane 0)
+     - 2.10% (14.7 mV, the same bank)
+
+A first run of T12's power check from T12's own worktree did not find the
+lane's sign-off run and counted the lanes at their Liberty power (63.9 mW in
+all, 2.09%); that run was set aside and T12 was judged again against the
+lane's run of R6.
+
+Clock gates copied by tap (trial on T11)
+----------------------------------------
+
+T11's register spread at the top was 68.3 ps at SS. Grouping the registers
+by tap and gate showed where it came from:
+
+.. code-block:: text
+
+   top_clock_hw_spur_mid g0                   25 mean 329.7 min 326.5 max 332.0
+   top_clock_hwee g1                         197 mean 364.3 min 329.6 max 394.8
+   latest: 394.78 u_source_port.beat_framing[1]$_SDFF_PN0_/CLK top_clock_hwee 1
+
+One clock gate clocks the source port's beat registers, which follow the
+source pins along the whole south edge, and its own tree spread them by
+65 ps. The tree stage now copies a gate on a tap for every other tap nearest
+to at least eight of its registers; the copy stands among those registers
+and shares the gate's enable and test enable. A first trial also copied the
+ring clock's counter mirror gate onto a core clock tap, which put the
+mirrors on ``clk`` and broke setup by 5.4 ns; gates that do not sit on a tap
+of the core tree are now left alone. On T11's placement the second trial
+made 16 copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, after the tree)
+     - T11
+     - trial with copies
+   * - top registers at SS, mean and spread, before repair
+     - 382.9 ps, 78.7 ps
+     - 391.5 ps, 39.2 ps
+   * - top registers at FF, mean and spread, before repair
+     - 227.7 ps, 53.4 ps
+     - 232.0 ps, 23.6 ps
+   * - after repair, SS spread / FF spread
+     -
+     - 38.8 ps / 24.1 ps
+   * - setup SS / hold FF after the tree
+     -
+     - +28.9 / +18.9 ps
+
+The copies add a third delay buffer ahead of each tap for the lanes, so the
+mean moves up by about 9 ps.
+
+Clock check and flat timing (T11)
+---------------------------------
+
+The clock check now holds the insertion limit below the last buffer that a
+lane and the top registers facing it share (``doc/plan.rst``, Clock tree
+targets). On T11 that buffer is the root, and the check read 301.5 to
+305.5 ps at SS and 195.4 to 198.6 ps at FF below it, with the lanes within
++2.3 to +13.8 ps of the top registers facing them. Fed a lane report with
+100 ps more insertion, it failed every lane at both corners (405.5 ps at SS
+and 298.6 ps at FF for lane 0). It still fails T11's skew:
+
+.. code-block:: text
+
+   clock_tree: FAIL cve_top skew SS: 68.3 ps (at most 58.8 ps)
+
+Flat timing on T11 with R6's lanes passed at both corners: setup +27.8 ps at
+SS (``res_ready`` into the result register), +74.9 ps across the boundary;
+hold +10.9 ps at FF (``src_tuser[0]`` into the source port), +39.0 ps across
+the boundary. T9's chain-input miss is gone with the ports next to their
+lanes.
+
+Release 1.0
+-----------
+
+``make signoff`` from a clean clone of commit ``96bcf6d``, which carries
+every change above, was started on an otherwise quiet machine (CI's own run
+shared its first half hour). Its result is not part of this record.

@@ -263,6 +263,26 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-clock-pins
+   * - top
+     - T12
+     - GDS, power and IR
+     - +26.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-clock-pins
+   * - top
+     - T13 trial
+     - tree, on T11's placement
+     - +28.9
+     - 0
+     - +18.9
+     - 
+     - 
+     - 92,395 um², 73.6%
+     - closure-clock-pins
 
 Records:
 
@@ -288,7 +308,9 @@ Records:
   the lane's gate clusters, the top's SRAM clock buffers, gate copies and
   power grid.
 
-R2's, R3's, R4's and T6's to T9's figures in the table are sign-off's, and T5's are the flow's
+R2's to R4's, R6's and T6's to T9's figures in the table are sign-off's, T10's to
+T12's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
++5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);
 its layout was repaired against the earlier 588 ps.
