@@ -631,3 +631,20 @@ The chain lengths are those of run T11 and of the lanes of run R6, as the
 stitching logs give them. In functional mode the chain inputs keep half the
 period outside (588 ps) and the outputs a quarter (294 ps), so that no port
 is left without a budget.
+
+What is not signed off
+----------------------
+
+The lane is signed off (``SIGNOFF PASS cve_lane``, run R6). The top's whole
+sign-off run of T13 passed 27 checks but failed levels, record and mutants
+(see the run record), so the block is not signed off. The open items are listed in ``signoff/pending`` with their
+figures. The ones that matter to the chip team are:
+
+- the top's register skew at SS, 65.9 ps on run T13 against the plan's own
+  58.8 ps, where the taps drift apart once routed;
+- the timing models' outputs, whose earliest change is given from the
+  latest path (Timing model check above), so hold on the top's outputs must
+  be timed flat.
+
+Every timing, power and IR figure rests on the typical-only views of the
+SRAM macros and is an estimate.

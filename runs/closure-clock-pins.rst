@@ -321,6 +321,83 @@ hold +10.9 ps at FF (``src_tuser[0]`` into the source port), +39.0 ps across
 the boundary. T9's chain-input miss is gone with the ports next to their
 lanes.
 
+T13: every change together
+--------------------------
+
+T13 is commit ``96bcf6d`` built from T12's placement (its tree stage on,
+and the lane's ECO, final database and views again, which came out as R6's),
+in a worktree of its own while release 1.0 ran. Its tree stage repeated the
+trial above exactly. The ECO stage put 8 repeaters on 8 slow signal nets:
+
+.. code-block:: text
+
+   eco: before: 0 clock pins over the ECO slew limit at TT, 18 slew and 0 capacitance violations
+   eco: 8 repeaters on slow signal nets
+   eco: after ss: setup 38.0 ps, hold 15.9 ps
+   eco: after ff: setup 199.1 ps, hold 6.0 ps
+   eco: after: 0 clock pins over the ECO slew limit at TT, 0 slew and 0 capacitance violations
+
+The copied gates held their groups together on the routed top, but the
+spread came back between taps:
+
+.. code-block:: text
+
+   top_clock_hw_spur_mid g0                   25 mean 326.1 min 323.0 max 328.1
+   top_clock_spur_mid g0                     213 mean 384.9 min 382.6 max 388.9
+   top_clock_hwww g1                         295 mean 364.0 min 353.9 max 367.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted final database)
+     - T11
+     - T13
+   * - top registers at SS, mean and spread
+     - 356.8 ps, 68.3 ps
+     - 364.0 ps, 65.9 ps
+   * - top registers at FF, mean and spread
+     - 213.7 ps, 45.0 ps
+     - 216.3 ps, 39.1 ps
+   * - setup SS / hold FF
+     - +25.5 / +6.0 ps
+     - +38.0 / +6.0 ps
+   * - top cells
+     - 14,023
+     - 13,920
+
+The tree stage matches the taps within 12 ps on placement estimates, and
+the lanes are matched again on global-route wires in a stage of their own,
+but the taps are not. The centre spur's two taps, whose runs climb 100 to
+150 um up the centre channel, came out about 60 ps later than the west
+spur's middle tap once routed. Matching the taps again on routed wires, as
+the lanes are, is the next fix; it was not run in this round.
+
+T13's whole sign-off run (in its worktree's own build folder) read:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR mutants      0 of 1 items passed
+           error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=core_reset.sh: Text file busy
+   FAIL  levels       0 of 1 items passed
+           fail cve_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       13 of 16 items passed
+   SIGNOFF FAIL cve_top (not signed off): 27 passed; failed: mutants, levels, record
+
+Setup was +27.8 ps at SS and hold +6.0 ps at FF, clock-pin slew 33.8 ps at
+TT, and the ECO stage's repeaters left no pin over the slew limit. The lane's
+run in that folder was R6's, copied in, and T13's make had rebuilt the lane's
+final database and GDS once more (the ECO script had changed), so levels
+found no lane run of that GDS. For the same reason the power check counted
+the lanes at their Liberty power (64.0 mW in all) and its IR figure (2.10%)
+does not stand for the block; T12's, with the lanes at 47.7 mW each, does.
+The record check found the figures moved from the recorded ones (cell area,
+wire length) and the power figure missing. The mutant bench was started
+again alone on T13; its result is not part of this record.
+
 Release 1.0
 -----------
 

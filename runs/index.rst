@@ -283,6 +283,16 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 
      - 92,395 um², 73.6%
      - closure-clock-pins
+   * - top
+     - T13
+     - GDS, views, whole sign-off
+     - +38.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-clock-pins
 
 Records:
 
@@ -309,7 +319,7 @@ Records:
   power grid.
 
 R2's to R4's, R6's and T6's to T9's figures in the table are sign-off's, T10's to
-T12's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
+T13's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);

@@ -13,12 +13,15 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
 **The design is not signed off.** The lane (`cve_lane`) has a SIGNOFF PASS
-from a whole `signoff run` on run R6. The top (`cve_top`) was last judged on
-runs T11 and T12, which pass slack, clocks, routing, LVS, power and IR but
-not every check of one whole run, and the top's own clock skew was over the
-plan's limit there. Release 1.0 (`make signoff` from a clean checkout of
-commit `96bcf6d`, which carries every fix below) was started and has not
-yet been recorded. Every open item is in `signoff/pending` with its figure.
+from a whole `signoff run` on run R6. The top (`cve_top`), built from commit
+`96bcf6d` as run T13, passed 27 checks of a whole run, drc, slack, clocks,
+electrical, routing, LVS, power and IR among them. It failed levels and record,
+because the lane's sign-off run that it read had judged an earlier build of
+the lane's layout, and mutants, where the bench did not start ("Text file
+busy"). The top's register skew (65.9 ps at SS) is also over the plan's own
+58.8 ps. Release 1.0, one `make signoff` from a clean clone of `96bcf6d`, was
+started and has not been recorded yet. Every open item is in
+`signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit `6794afe`. The outline is fixed at 99.09 x
 148.50 um for the lane and 436.48 x 211.68 um for the top (`doc/plan.rst`,
@@ -35,23 +38,23 @@ of the run table in `runs/`; the commit is the one that built the run.
 | all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | bench `test=workload`, RTL `6794afe` | met |
 | match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL and the lane's final netlist (4,054 matches) | `make latency`, `make latency-netlist`, R6 `61914a1` | met |
 | lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R6 `61914a1` | met |
-| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 14,023 | T11 `61914a1` | met |
-| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,587 routed | R6, T11 | met |
+| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,920 | T13 `96bcf6d` | met |
+| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,484 routed | R6, T13 | met |
 | lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R6 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup +27.5 ps SS, hold +5.8 ps FF | T11 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +27.8 ps SS, hold +6.0 ps FF | T13 sign-off | met |
 | lane utilization | 56% | 56.49% | R6 sign-off | met |
 | outline | about 2:1, fixed at RTL freeze | lane 14,714.9 um², top 92,394.5 um² (2.062:1) | R6, T11 sign-off goals | met |
 | channels between lanes | at most 10 um | 9.97 um | T11, `make check-targets` | met |
 | SLVT share | at most 28% of cells | lane 0%, top 0.19%, block 0.02% | R6, T11, `make check-targets` | met |
 | layers | lanes M1-M6, top M7, M8-M9 power | as specified | R6, T11, `make check-targets` | met |
 | IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.7 mW | R6, T12 (the grid of `96bcf6d`) | met |
-| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 37.1 ps | R6, T11 sign-off | met |
-| signal slew and capacitance | Liberty limits | lane passes; top 14 pins at 348 ps on one long net (T11), which the ECO stage now buffers (27 pins to none in a trial on T11) | R6, T11 | open until a whole top run |
+| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R6, T13 sign-off | met |
+| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R6, T13 sign-off | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R6 `61914a1` | met |
-| top sign-off | SIGNOFF PASS | no whole run since T9; T11 and T12 passed every group that they ran but electrical | T11, T12 | open |
+| top sign-off | SIGNOFF PASS | 27 passed; levels and record failed on a lane run of an earlier lane build, mutants on a bench that did not start | T13 `96bcf6d` | open |
 | lanes against the top registers facing them | within 20 ps (plan) | +2.3 to +13.8 ps at SS and FF | T11, `make check-clock` | met |
 | clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 302 to 306 ps SS, 195 to 199 ps FF; 357 ps and 214 ps from the pin | T11, `make check-clock` | met |
-| top clock skew | at most 58.8 ps (plan) | 68.3 ps SS, 45.0 ps FF; 38.8 ps SS after the tree with copied gates | T11; trial on T11's placement | open |
+| top clock skew | at most 58.8 ps (plan) | 65.9 ps SS, 39.1 ps FF: the taps drift apart once routed | T13 (68.3 ps in T11) | open |
 | flat timing across the hierarchy | met at SS and FF | setup +27.8 ps SS, hold +10.9 ps FF (boundary +74.9 and +39.0 ps) | T11 with R6, `make flat-timing` | met |
 | scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains (R4, T9) | `tests/scan/run.sh` | not rerun since T9 |
 | top timing models against flat timing | within 5 ps | setup and inputs within 0.6 ps; outputs' earliest change up to 199.7 ps late | T11, `make check-model` | open |
@@ -66,10 +69,12 @@ power and IR (five mesh straps under each bump), the lane's insertion delay
 on the routed database. The clock check's insertion limit was re-derived
 from the hold margin that it protects (`doc/plan.rst`, Clock tree targets).
 
-Open: the top's whole sign-off run and its clock skew on a routed top with
-copied gates, both to be judged by release 1.0; the top's timing models,
-whose outputs' earliest change comes from the latest path
-(`doc/integration.rst`, Timing model check). The run records in `runs/`
+Open: the top's register skew, where the taps that the tree stage matched on
+placement estimates drift up to 60 ps apart once routed (the next fix is to
+match them again on routed wires, as the lanes are); a whole top run that
+reads a lane run of the same lane layout, which release 1.0 gives; and the
+top's timing models, whose outputs' earliest change comes from the latest
+path (`doc/integration.rst`, Timing model check). The run records in `runs/`
 give the causes and the attempts.
 
 ## Hand-off views
