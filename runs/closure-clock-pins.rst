@@ -395,8 +395,12 @@ found no lane run of that GDS. For the same reason the power check counted
 the lanes at their Liberty power (64.0 mW in all) and its IR figure (2.10%)
 does not stand for the block; T12's, with the lanes at 47.7 mW each, does.
 The record check found the figures moved from the recorded ones (cell area,
-wire length) and the power figure missing. The mutant bench was started
-again alone on T13; its result is not part of this record.
+wire length) and the power figure missing. The mutant check, run again alone
+on T13 (``--only mutants``, an output folder of its own), passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 388 s
 
 Release 1.0
 -----------

@@ -18,7 +18,7 @@ from a whole `signoff run` on run R6. The top (`cve_top`), built from commit
 electrical, routing, LVS, power and IR among them. It failed levels and record,
 because the lane's sign-off run that it read had judged an earlier build of
 the lane's layout, and mutants, where the bench did not start ("Text file
-busy"). The top's register skew (65.9 ps at SS) is also over the plan's own
+busy"); the mutant check run again alone on T13 passed. The top's register skew (65.9 ps at SS) is also over the plan's own
 58.8 ps. Release 1.0, one `make signoff` from a clean clone of `96bcf6d`, was
 started and has not been recorded yet. Every open item is in
 `signoff/pending` with its figure and cause.
@@ -51,7 +51,7 @@ of the run table in `runs/`; the commit is the one that built the run.
 | clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R6, T13 sign-off | met |
 | signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R6, T13 sign-off | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R6 `61914a1` | met |
-| top sign-off | SIGNOFF PASS | 27 passed; levels and record failed on a lane run of an earlier lane build, mutants on a bench that did not start | T13 `96bcf6d` | open |
+| top sign-off | SIGNOFF PASS | 27 passed; levels and record failed on a lane run of an earlier lane build, mutants on a bench that did not start (passed when run again alone) | T13 `96bcf6d` | open |
 | lanes against the top registers facing them | within 20 ps (plan) | +2.3 to +13.8 ps at SS and FF | T11, `make check-clock` | met |
 | clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 302 to 306 ps SS, 195 to 199 ps FF; 357 ps and 214 ps from the pin | T11, `make check-clock` | met |
 | top clock skew | at most 58.8 ps (plan) | 65.9 ps SS, 39.1 ps FF: the taps drift apart once routed | T13 (68.3 ps in T11) | open |
