@@ -153,7 +153,7 @@ build/%/9_route.odb: build/%/9_route.inputs
 # repaired in place, and only the nets that the repair touched are routed
 # again. A clean database passes through unchanged.
 build/%/9_eco.inputs: build/%/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/clock.tcl flow/lanes.tcl flow/taps.tcl $(INSERTION_$*) constraints/$*.func.sdc $(SETTINGS)
 
 build/%/9_eco.odb: build/%/9_eco.inputs
 	$(call openroad_stage,9_extract,extract.tcl)

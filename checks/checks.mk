@@ -64,18 +64,25 @@ flat-timing:
 	grep '^flat_timing:' $(CHECK_OUT)/flat_timing_ff.log || tail -n 5 $(CHECK_OUT)/flat_timing_ff.log; \
 	exit $$status
 
-# TIMING MODEL
-# Two sta sessions a corner: the routed top flat with its parasitics, then
-# its own timing model of that corner, each port's figures compared.
+# TIMING MODELS
+# Two sta sessions a corner and level: the routed level flat with its
+# parasitics, then its own late and early timing models of that corner, each
+# port's figures compared.
 check-model:
 	mkdir -p $(CHECK_OUT)
 	status=0; \
-	for corner in ss tt ff; do \
-	  CORNER=$$corner SIDE=flat VIEWS=$(CHECK_TOP_VIEWS) LANE_VIEWS=$(CHECK_LANE_VIEWS) REPORT=$(CHECK_OUT)/model_check \
-	    $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_flat_$$corner.log 2>&1 || status=1; \
-	  grep '^model_check:' $(CHECK_OUT)/model_check_flat_$$corner.log || tail -n 5 $(CHECK_OUT)/model_check_flat_$$corner.log; \
-	  CORNER=$$corner SIDE=model VIEWS=$(CHECK_TOP_VIEWS) REPORT=$(CHECK_OUT)/model_check \
-	    $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_$$corner.log 2>&1 || status=1; \
-	  grep '^model_check:' $(CHECK_OUT)/model_check_$$corner.log || tail -n 5 $(CHECK_OUT)/model_check_$$corner.log; \
+	for design in cve_lane cve_top; do \
+	  views=$(CHECK_TOP_VIEWS); [ $$design = cve_lane ] && views=$(CHECK_LANE_VIEWS); \
+	  for corner in ss tt ff; do \
+	    DESIGN=$$design CORNER=$$corner SIDE=flat VIEWS=$$views LANE_VIEWS=$(CHECK_LANE_VIEWS) \
+	      REPORT=$(CHECK_OUT)/model_check/$$design \
+	      $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_flat_$${design}_$$corner.log 2>&1 || status=1; \
+	    grep '^model_check:' $(CHECK_OUT)/model_check_flat_$${design}_$$corner.log \
+	      || tail -n 5 $(CHECK_OUT)/model_check_flat_$${design}_$$corner.log; \
+	    DESIGN=$$design CORNER=$$corner SIDE=model VIEWS=$$views REPORT=$(CHECK_OUT)/model_check/$$design \
+	      $(CHECK_STA) checks/model_check.tcl > $(CHECK_OUT)/model_check_$${design}_$$corner.log 2>&1 || status=1; \
+	    grep '^model_check:' $(CHECK_OUT)/model_check_$${design}_$$corner.log \
+	      || tail -n 5 $(CHECK_OUT)/model_check_$${design}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status

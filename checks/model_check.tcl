@@ -1,5 +1,5 @@
 # Usage: SIDE=flat|model CORNER=ss|tt|ff [DESIGN=cve_top] [VIEWS=build/DESIGN/views] [LANE_VIEWS=build/cve_lane/views]
-#        [MODEL=VIEWS/DESIGN_CORNER.lib] [REPORT=build/checks/model_check]
+#        [MODEL=VIEWS/DESIGN_CORNER.lib] [EARLY=VIEWS/DESIGN_CORNER_early.lib] [REPORT=build/checks/model_check]
 #        sta -no_init -exit -threads 2 checks/model_check.tcl
 # The flat side runs first and writes its figures, which the model side reads.
 
@@ -217,8 +217,12 @@ if {![llength $clocks] || ![dict size $flat]} {
 # The model is instanced in a wrapper with the netlist's own ports, and every
 # port gets a delay of 0 against the flat side's clock. The clocks are
 # propagated, or the timer takes the model's clock tree path out of its arcs.
+# The late model serves max analysis and the early model min analysis, as a
+# chip reads them.
 set model [need_file [input MODEL $views/${design}_$corner.lib] "timing model"]
-read_liberty $model
+set early [need_file [input EARLY $views/${design}_${corner}_early.lib] "early timing model"]
+read_liberty -max $model
+read_liberty -min $early
 if {[get_lib_cells -quiet */$design] eq ""} {
   give_up "$model defines no cell $design"
 }
@@ -314,7 +318,7 @@ puts $handle [join $rows "\n"]
 close $handle
 
 # VERDICT
-set title [string toupper $corner]
+set title "$design [string toupper $corner]"
 foreach failure [lrange $failures 0 19] {
   puts "model_check: FAIL $title $failure"
 }

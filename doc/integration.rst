@@ -28,9 +28,14 @@ also inputs of the top's own flow.
      - ``<level>.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` in the SS session,
        checked by ``flow/abstract.tcl``
-   * - timing models
+   * - timing models, late
      - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
      - ``write_timing_model``, one OpenROAD session for each corner
+   * - timing models, early
+     - ``<level>_ss_early.lib``, ``<level>_tt_early.lib``,
+       ``<level>_ff_early.lib``
+     - the late model with each clock-to-output table moved to the earliest
+       path (``flow/early_model.tcl``), in the same session
    * - netlist
      - ``<level>.v``
      - copy of ``build/<level>/final.v``
@@ -54,6 +59,18 @@ every arc. The models carry no derate, since
 applies to them. The block's clock tree is in each model as the clock pin's
 clock tree path, so the chip must time the model with propagated clocks: with
 an ideal clock the timer takes the tree out of every arc.
+
+Each corner has two models of one cell. The late model is
+``write_timing_model``'s, which gives each output one clock-to-output arc from
+the latest path to the pin. The early model is the same file with every such
+table moved by the earliest minus the latest arrival at its pin for that
+clock and edge, both read in the session that wrote the model and, as
+``write_timing_model`` reads the design, without derates. Its input setup
+and hold checks are the late model's. The chip reads the late model for max
+and the early model for min analysis (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``); timed through the late model alone, hold on the
+block's outputs is optimistic by up to 181.3 ps at SS on the top (views of
+run T13).
 
 Every timing model rests on the typical-only views of the SRAM macros, so
 every figure through a macro is an estimate. The 10% derate that the flow puts
@@ -82,14 +99,15 @@ pin is missing, or where a layer or a strap is left open.
 Timing model check
 ~~~~~~~~~~~~~~~~~~
 
-``make check-model`` compares the top's timing model of each corner with the
-routed top timed flat at that corner (``checks/model_check.tcl``). The flat
-side reads the top's netlist and SPEF from the views, with the lanes as their
-own models of that corner, and the functional SDC as the models are written:
-no outside driver, no derate and no clock uncertainty, since the model
-carries neither. The model side instances the model in a wrapper with the same
-ports, propagated clocks and the same output loads. For every port the check
-takes these figures, in ps from the clock's edge at its port:
+``make check-model`` compares each level's timing models of each corner
+with the routed level timed flat at that corner (``checks/model_check.tcl``).
+The flat side reads the level's netlist and SPEF from the views (at the top,
+with the lanes as their own late models of that corner) and the functional
+SDC as the models are written: no outside driver, no derate and no clock
+uncertainty, since the models carry neither. The model side instances the
+late model for max and the early model for min analysis in a wrapper with the
+same ports, propagated clocks and the same output loads. For every port the
+check takes these figures, in ps from the clock's edge at its port:
 
 .. list-table::
    :header-rows: 1
@@ -104,62 +122,55 @@ takes these figures, in ps from the clock's edge at its port:
 
 A figure that differs by more than 5 ps fails, and so does a figure that one
 side has and the other has not, a missing file or a line that can't be read.
-The two asynchronous reset inputs, whose paths end on a path delay without
-clock latency, and the 28 ports that carry no clocked path in the functional
-mode (``scan_en``, ``test_mode`` and the result word's reserved bits) are
+The top's two asynchronous reset inputs, whose paths end on a path delay
+without clock latency, and the ports that carry no clocked path in the
+functional mode (at the top ``scan_en``, ``test_mode`` and the result word's
+reserved bits, 28 ports; in the lane ``scan_en`` and ``test_mode``) are
 listed but not timed. The tolerance is below the 8 ps hold uncertainty, so a
 model that passes moves no figure by more than the margin that the
-uncertainty already keeps. The faults that the check is there for are larger.
-At SS, a top model written with the outside drivers in the SDC put 738 of
-the 740 figures over (up to 58 ps on the core ports and 50 to 60 ps on the
-ring ports), and with the FF model read as the SS one 706 were over, by up to
-299 ps.
+uncertainty already keeps. The faults that the check is there for are larger,
+and it was seen to fail on each of them. At SS, a top model written with the
+outside drivers in the SDC put 738 of the 740 figures over (up to 58 ps on
+the core ports and 50 to 60 ps on the ring ports), and with the FF model read
+as the SS one 706 were over, by up to 299 ps. With the late model alone (run
+T11), the outputs' earliest arrival was up to 199.7 ps (SS), 148.1 ps (TT)
+and 119.0 ps (FF) late on 79, 79 and 76 ports. An early model whose shifts
+were read with the SDC's derates in place (views of run T13) put every
+output's earliest arrival early instead, by up to 78.0 ps at SS and 48.6 ps
+at FF on ``res_data[10]``; read without them, as now, every figure agreed.
 
-The check was run on the top's final database of run T11, with the views
-that ``make views`` wrote from it. Through the model, every figure agrees with the flat
-design but the outputs' earliest arrival:
+Results of the check on the views of run T13 with the early models as
+``make views`` now writes them (SS and FF at the top, FF in the lane; each
+figure the worst difference, model minus flat):
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - input setup, 275 ports
-     - input hold, 275 ports
-     - output latest, 95 ports
-     - output earliest, 95 ports
-   * - SS
-     - -0.1 ps
-     - 0.0 ps
-     - -0.6 ps
-     - +199.7 ps, 79 ports over
-   * - TT
-     - 0.0 ps
-     - 0.0 ps
-     - -0.6 ps
-     - +148.1 ps, 79 ports over
-   * - FF
+   * - level, corner
+     - input setup
+     - input hold
+     - output latest
+     - output earliest
+   * - top, SS
+     - +0.1 ps (275 ports)
+     - 0.0 ps (275)
+     - -0.6 ps (95)
+     - -0.5 ps (95)
+   * - top, FF
      - 0.0 ps
      - 0.0 ps
      - -0.5 ps
-     - +119.0 ps, 76 ports over
+     - -0.7 ps
+   * - lane, FF
+     - 0.0 ps (271 ports)
+     - 0.0 ps (271)
+     - -0.6 ps (27)
+     - -0.7 ps (27)
 
-Each figure is the worst difference, model minus flat. ``write_timing_model``
-writes one table for each arc, from the latest path, so a model gives each
-output's earliest change as late as its latest one for that edge. Through the
-model the outputs change later than they can, by 8.5 to 14.6 ps on
-``res_data`` at FF and by 119.0 ps on ``cmp_tready``, whose earliest path is
-much shorter than its latest. Hold checks of the chip on the top's outputs
-are optimistic by that much. In the flat design at FF the earliest arrival is
-267.8 ps after the edge at ``clk`` on the core outputs and 159.9 ps after the
-edge at ``ring_clk`` on the ring outputs, which leaves the receiving registers
-a wide margin, but the chip must time hold on these ports flat or with the
-figures of ``build/checks/model_check``, not through the model alone. The
-check fails on these figures until the models carry an early table.
-
-The lane's models show the same, 6.9 to 11.0 ps at FF on its outputs. The
-top's own flow and sign-off time the lanes through those models, so they read
-the hold of the top's registers that capture the lanes' outputs up to 11 ps
-optimistic at FF. The flat timing across the hierarchy is the check that
+The top's own flow and sign-off time the lanes through their late models
+only, so they read the hold of the top's registers that capture the lanes'
+outputs up to 11.7 ps optimistic at FF (the lane's largest early shift at FF,
+views of run T13). The flat timing across the hierarchy is the check that
 counts there.
 
 Pins

@@ -154,6 +154,23 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect $best
   incr moved
 }
+
+# A tap that took no sink is taken out again. Left in, it drove nothing, and
+# the matching below, which finds no register under it, put 24 delay buffers
+# ahead of it (run T13, the east spur's middle tap).
+set kept {}
+foreach tap $taps {
+  set net [lindex $tap 2]
+  if {[llength [$net getITerms]] > 1} {
+    lappend kept $tap
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  puts "cts: tap [$driver getName] took no sink and is removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+set taps $kept
 set tap_nets [lmap tap $taps {lindex $tap 2}]
 puts "cts: [llength $tap_nets] taps take $moved sinks"
 

@@ -1,5 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
+source flow/lanes.tcl
+source flow/taps.tcl
 
 # The routed database is judged at SS, TT and FF on extracted wires, since
 # sign-off reads clock-pin slew at TT and slack at SS and FF.
@@ -105,6 +107,12 @@ set needs_eco [expr {[slack max ss] < $eco_setup_margin || [slack min ss] < $eco
   || [llength $clock_pins] > 0 || [sta::max_slew_violation_count] > 0
   || [sta::max_capacitance_violation_count] > 0}]
 
+# The top's taps and lanes are matched again on every run, on this
+# extraction (flow/taps.tcl).
+set top_taps [expr {[llength [top_tap_buffers]] > 0}]
+set needs_eco [expr {$needs_eco || $top_taps}]
+set clock_lines {}
+
 set after $before
 if {$needs_eco} {
   # Cells as routed, so that only new and changed cells move afterwards
@@ -113,6 +121,14 @@ if {$needs_eco} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
   global_route -start_incremental
+
+  # TAPS AND LANES
+  if {$top_taps} {
+    set clock_lines [match_clock_extracted]
+    foreach line $clock_lines {
+      puts "eco: $line"
+    }
+  }
 
   # CLOCK LEAVES
   # A leaf that drives a clock pin over the limit takes the next larger buffer.
@@ -216,12 +232,15 @@ if {$needs_eco} {
   write_spef $out/9_eco.spef
   read_parasitics $out/9_eco.spef
   set after [report_state after]
+  if {$top_taps} {
+    lappend after {*}[clock_report_extracted]
+  }
 } else {
   write_db $out/9_eco.odb
 }
 
 set handle [open $out/9_eco.txt w]
-puts $handle [join [concat $before $after] "\n"]
+puts $handle [join [concat $before $clock_lines $after] "\n"]
 close $handle
 report_summary 9_eco
 write_seconds 9_eco

@@ -1,14 +1,16 @@
 # HAND-OFF VIEWS
 # Each level's views are written from its final database into
-# build/LEVEL/views: layout, abstract, a timing model and parasitics for each
-# corner, netlist, and the constraints of each mode. The lane's abstract,
-# timing models and insertion delay also feed the top's own flow.
+# build/LEVEL/views: layout, abstract, a late and an early timing model and
+# parasitics for each corner, netlist, and the constraints of each mode. The
+# lane's abstract, late timing models and insertion delay also feed the top's
+# own flow.
 VIEW_LEVELS := cve_lane cve_top
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
 views_of = build/$(1)/views/$(1).gds build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
-  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner)_early.lib \
+    build/$(1)/views/$(1)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),build/$(1)/views/$(1).$(mode).sdc)
 
 build/%/final.v: build/%/final.odb
@@ -22,7 +24,7 @@ build/%/final.spef: build/%/final.odb
 # extraction under the corner's name, and each corner's session reads its own.
 define level_views
 build/$(1)/views/views.inputs: build/$(1)/final.odb build/$(1)/final.spef $(VIEWS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/views.tcl flow/abstract.tcl flow/pins.tcl \
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/views.tcl flow/early_model.tcl flow/abstract.tcl flow/pins.tcl \
 	  $(wildcard flow/pins/$(1).pins) constraints/$(1).func.sdc \
 	  flow/settings/common.tcl flow/settings/$(1).tcl flow/common.tcl $$(PLATFORM)
 
@@ -40,6 +42,10 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/views/views.inputs | build/$(1)/views/$(
 	  || (tail -n 20 build/$(1)/views/$$*.log; exit 1)
 
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.insertion: build/$(1)/views/$(1)_ss.lib
+	test -s $$@
+
+# The early model comes from the same session as the corner's model.
+build/$(1)/views/$(1)_%_early.lib: build/$(1)/views/$(1)_%.lib
 	test -s $$@
 
 build/$(1)/views/$(1).%.sdc: build/$(1)/views/sdc.inputs | build/$(1)/views/$(1)_ss.spef

@@ -33,4 +33,12 @@ puts $handle [format %.1f $insertion]
 close $handle
 puts [format "views: %s insertion delay %.1f ps" $corner $insertion]
 
+# EARLY TIMING MODEL
+# write_timing_model sets the SDC's derates aside while it times the design,
+# so the early model's shifts are read without them too (flow/early_model.tcl).
+# This comes last, since the insertion delay above is read with them.
+unset_timing_derate
+source flow/early_model.tcl
+write_early_model $model.part $out/views/${design}_${corner}_early.lib
+
 file rename -force $model.part $model
