@@ -526,10 +526,10 @@ adds only the short trees below them:
 
 - The ``clk`` pin sits at the middle of the south edge, and a short trunk
   runs from it up to the middle of the south strip. From there an H-tree of three levels spreads along the strip,
-  with repeaters every 60 um. Every branch of a level has the same length and
-  buffers, so the taps see the clock together at every corner.
-- The second level falls under the four lanes' clock pins, and each lane
-  hangs on it through a buffer by its pin. The third level gives eight taps
+  with a repeater every 110 um of run. Every branch of a level has the same
+  length and buffers, so the taps see the clock together at every corner.
+- Each lane hangs on the first level, which ends between two lanes' clock
+  pins, through a buffer by its pin. The third level gives eight taps
   in the strip. A spur up each of the three channels between the lanes gives
   two more, half way up the lanes and in the result strip.
 - Every register and clock gate goes to its nearest tap. A gated register
@@ -541,6 +541,10 @@ adds only the short trees below them:
   same delay until the lanes and the top registers facing them agree, on
   average over SS and FF. After global routing the lanes are matched again on
   the routed wires.
+- The ECO stage matches the taps and the lanes once more on the routed
+  database's extraction, which found the tree's runs 23 to 45 ps faster by
+  tap than the estimates that the earlier stages match on (run T14).
+- A tap that takes no register is removed.
 
 With the clock pin at the middle of the south edge, the farthest lane's pin
 is about 190 um of tree from the pin. The first layout had the pin on the

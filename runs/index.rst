@@ -293,6 +293,17 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-clock-pins
+   * - top
+     - T14
+     - T13's routed database through the new ECO stage (taps and lanes
+       matched on extraction) and the final stage
+     - +49.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 92,395 um²
+     - closure-taps-models
 
 Records:
 
@@ -317,9 +328,12 @@ Records:
   middle of the south edge, chain ports next to their lanes, the ECO stage,
   the lane's gate clusters, the top's SRAM clock buffers, gate copies and
   power grid.
+- ``closure-taps-models.rst``: T14, the top's taps and lanes matched on
+  extracted wires in the ECO stage, the early timing models, and release
+  1.0.
 
 R2's to R4's, R6's and T6's to T9's figures in the table are sign-off's, T10's to
-T13's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
+T14's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);

@@ -79,9 +79,10 @@ give the causes and the attempts.
 
 ## Hand-off views
 
-    make views       # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for
-                     # each corner and SDC for each mode, for both levels,
-                     # under build/cve_lane/views and build/cve_top/views
+    make views       # GDS, LEF, late and early Liberty at SS, TT and FF,
+                     # netlist, SPEF for each corner and SDC for each mode,
+                     # for both levels, under build/cve_lane/views and
+                     # build/cve_top/views
 
 `doc/integration.rst` lists the views, the pin order with each pin's layer
 and place, clocks and their insertion delay, resets, port budgets, the power
@@ -142,11 +143,12 @@ takes about 25 minutes, most of it in the mutant runs of the two levels.
   sign-off now runs at twelve times the default time-outs, and the release's
   function checks run on a quiet machine.
 - The timing models that `write_timing_model` writes keep one arc a pin, from
-  the latest path, so a chip-level hold check through the top's or the
-  lane's model is optimistic on outputs (up to 119 ps on `cmp_tready` and 8.5
-  to 14.6 ps on `res_data` at FF at the top, 6.9 to 11.0 ps on the lane's
-  outputs). The top's own flow and sign-off read the lanes through those
-  models; the flat timing check is the one that counts across the boundary.
+  the latest path, so each corner also has an early model
+  (`flow/early_model.tcl`) for a chip's min analysis. The top's own flow and
+  sign-off read the lanes through their late models only, which leaves the
+  hold of the top's registers capturing the lanes' outputs up to 11.7 ps
+  optimistic at FF there (T13's lane views); the flat timing check is the one
+  that counts across the boundary.
 - The four-state check sees the lanes only through the top's ports.
 - The top's hold repair places one delay cell on nearly every scan input and
   on each staging SRAM input (about 2,700 cells); both are hold that scan
