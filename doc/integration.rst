@@ -69,8 +69,8 @@ clock and edge, both read in the session that wrote the model and, as
 and hold checks are the late model's. The chip reads the late model for max
 and the early model for min analysis (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``); timed through the late model alone, hold on the
-block's outputs is optimistic by up to 181.3 ps at SS on the top (views of
-run T13).
+block's outputs is optimistic by up to 201.9 ps at SS on the top (run T15,
+release 1.0).
 
 Every timing model rests on the typical-only views of the SRAM macros, so
 every figure through a macro is an estimate. The 10% derate that the flow puts
@@ -139,9 +139,9 @@ were read with the SDC's derates in place (views of run T13) put every
 output's earliest arrival early instead, by up to 78.0 ps at SS and 48.6 ps
 at FF on ``res_data[10]``; read without them, as now, every figure agreed.
 
-Results of the check on the views of run T13 with the early models as
-``make views`` now writes them (SS and FF at the top, FF in the lane; each
-figure the worst difference, model minus flat):
+Results of the check in release 1.0 (runs R7 and T15, ``make
+check-model`` in ``make signoff``), each figure the worst difference, model
+minus flat, with the number of ports:
 
 .. list-table::
    :header-rows: 1
@@ -152,25 +152,43 @@ figure the worst difference, model minus flat):
      - output latest
      - output earliest
    * - top, SS
-     - +0.1 ps (275 ports)
-     - 0.0 ps (275)
+     - +0.0 ps (275)
+     - -0.1 ps (275)
      - -0.6 ps (95)
-     - -0.5 ps (95)
+     - -0.6 ps (95)
+   * - top, TT
+     - +0.0 ps
+     - +0.0 ps
+     - -0.6 ps
+     - -0.6 ps
    * - top, FF
-     - 0.0 ps
-     - 0.0 ps
+     - +0.0 ps
+     - +0.0 ps
      - -0.5 ps
-     - -0.7 ps
-   * - lane, FF
-     - 0.0 ps (271 ports)
-     - 0.0 ps (271)
-     - -0.6 ps (27)
+     - -0.6 ps
+   * - lane, SS
+     - +0.0 ps (271)
+     - +0.1 ps (271)
      - -0.7 ps (27)
+     - -0.6 ps (27)
+   * - lane, TT
+     - -0.1 ps
+     - +0.0 ps
+     - -0.6 ps
+     - -0.6 ps
+   * - lane, FF
+     - +0.0 ps
+     - +0.0 ps
+     - -0.6 ps
+     - -0.7 ps
+
+The early models moved the outputs' tables by up to 201.9, 149.4 and
+120.3 ps (top, SS, TT and FF) and 21.7, 15.2 and 11.7 ps (lane).
 
 The top's own flow and sign-off time the lanes through their late models
 only, so they read the hold of the top's registers that capture the lanes'
 outputs up to 11.7 ps optimistic at FF (the lane's largest early shift at FF,
-views of run T13). The flat timing across the hierarchy is the check that
+run R7). The flat timing across the hierarchy is the check that
 counts there.
 
 Pins
@@ -541,8 +559,9 @@ Clock insertion delay
 
 The chip's tree balances against the delay from the ``clk`` pin to the
 block's registers. These are the mean arrivals that the views write, without
-an outside driver on the pin, from the extracted top of run T11 and lane of
-run R6. They rest on the typical-only SRAM views and are estimates.
+an outside driver on the pin, from the extracted top of run T15 and lane of
+run R7 (release 1.0). They rest on the typical-only SRAM views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -551,13 +570,13 @@ run R6. They rest on the typical-only SRAM views and are estimates.
      - ``cve_top`` registers
      - ``cve_lane`` registers, from the lane's own pin
    * - SS
-     - 332.3 ps
+     - 356.1 ps
      - 190.3 ps
    * - TT
-     - 249.7 ps
+     - 266.0 ps
      - 146.0 ps
    * - FF
-     - 203.4 ps
+     - 215.1 ps
      - 120.9 ps
 
 Every register of the block, lanes included, is clocked within the top's
@@ -593,17 +612,17 @@ rail at fifteen points on them under every pad.
    :header-rows: 1
 
    * - figure at TT
-     - lane (run R6)
-     - top (run T12)
+     - lane (run R7, release 1.0)
+     - top (run T15, release 1.0)
    * - power
      - 47.7 mW
-     - 254.7 mW, each lane at its own 47.7 mW and each staging bank at 5 mW
+     - 254.8 mW, each lane at its own 47.7 mW and each staging bank at 5 mW
    * - worst static drop, VDD
      - 0.232% (worst of both rails)
-     - 1.86%
+     - 1.86%, at ``u_lane1``
    * - worst static drop, VSS
      - 
-     - 2.10%
+     - 2.10%, at ``u_staging0.u_even_bank.u_macro``
 
 These are estimates: the SRAMs' power is the specification's figure, and the
 activity comes from the testbench's workload run without cell delays.
@@ -638,24 +657,27 @@ for every flop.
      - 1,257, 1,257, 1,257, 1,256 in every lane
      - next to the lane: west edge, south edge under lanes 1 and 2, east edge
 
-The chain lengths are those of run T11 and of the lanes of run R6, as the
-stitching logs give them. In functional mode the chain inputs keep half the
+The chain lengths are those of runs T15 and R7 (release 1.0), as the
+stitching logs give them; the scan shift test passed through every chain of
+both levels in that release run. In functional mode the chain inputs keep half the
 period outside (588 ps) and the outputs a quarter (294 ps), so that no port
 is left without a budget.
 
 What is not signed off
 ----------------------
 
-The lane is signed off (``SIGNOFF PASS cve_lane``, run R6). The top's whole
-sign-off run of T13 passed 27 checks but failed levels, record and mutants
-(see the run record), so the block is not signed off. The open items are listed in ``signoff/pending`` with their
-figures. The ones that matter to the chip team are:
+Release 1.0 (commit ``986c8ac``, runs R7 and T15) gives ``SIGNOFF PASS`` at
+both levels: the lane in the release run itself, and the top after
+``signoff run --record`` wrote T15's figures, which the release run had
+found moved from T11's. The project's own checks pass but one item of the
+clock check, which stays open in ``signoff/pending``:
 
-- the top's register skew at SS, 65.9 ps on run T13 against the plan's own
-  58.8 ps, where the taps drift apart once routed;
-- the timing models' outputs, whose earliest change is given from the
-  latest path (Timing model check above), so hold on the top's outputs must
-  be timed flat.
+- lanes 2 and 3 are clocked 214.0 and 212.6 ps at FF below the buffer that
+  they share with the top registers facing them, against the plan's own
+  210 ps. That limit stands for the hold margin of the paths between the
+  levels, and the flat timing of the same release, which times those paths
+  with both netlists and their parasitics, passes with hold +39.0 ps across
+  the boundary at FF and +13.4 ps over the whole design.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

@@ -209,6 +209,14 @@ report gives ``macro_area_um2 64477.4``, which is the four lane dies
 (99.09 x 148.50 um each) and the 5,617.9 um² of the staging banks, 6.2% of the
 top's core of 90,999.1 um².
 
+Release 1.0 (commit ``986c8ac``, runs R7 and T15) built both levels again
+from a clean clone. R7's final report equals R6's line for line, and T15's
+gives the same ``macro_area_um2 64477.4`` and core; the signed-off power of
+that release is 47.7 mW a lane and 254.8 mW for the top at TT (estimates,
+resting on the specification's macro power). Its latency tests gave the
+figures of the table below again: 4,086 matches on the RTL and 4,054 on
+R7's lane netlist, each at 5 cycles.
+
 The rebanked power is the specification's 5 mW for each 256x64 and 3 mW for
 each 128x64, as the locked limits give them, times the counts. The
 specification gives no power for the withdrawn shape, and the kit's typical

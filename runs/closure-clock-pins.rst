@@ -402,9 +402,10 @@ on T13 (``--only mutants``, an output folder of its own), passed:
 
    PASS  mutants      2 of 2 items passed, 388 s
 
-Release 1.0
------------
+First release attempt
+---------------------
 
-``make signoff`` from a clean clone of commit ``96bcf6d``, which carries
-every change above, was started on an otherwise quiet machine (CI's own run
-shared its first half hour). Its result is not part of this record.
+``make signoff`` from a clean clone of commit ``96bcf6d`` was started on an
+otherwise quiet machine. It had reached the top's ECO stage when its session
+ended, and nothing of it was recorded. Release 1.0 was built later from
+commit ``986c8ac`` (``closure-taps-models.rst``).

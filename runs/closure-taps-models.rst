@@ -150,3 +150,93 @@ derates, as the model is written:
    model_check: PASS cve_lane FF: 298 ports within 5.0 ps of the flat design, 0 figures over; not timed: 0 asynchronous inputs (), 2 unclocked ports
 
 TT was not run on these views; release 1.0 runs every corner at both levels.
+
+Release 1.0 (R7 and T15)
+------------------------
+
+Release 1.0 is ``make signoff THREADS=8`` from a clean clone of commit
+``986c8ac``, with ``build/`` empty, started at 17:26:42 and ended at
+19:26:25 (2 h 0 min). R7 is its lane and T15 its top. Other work shared the
+machine during its first hour (trials T14 on four to eight threads, and a
+local CI run at low priority that ended before the sign-off runs began);
+nothing else ran beside its sign-off runs and function checks but the view
+sessions' own work. The lane came out equal to R6 in every line of its final
+report.
+
+Each level's verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS cve_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       13 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+           fail cell_area_um2: 2210.7, recorded as 2287 (within 45.7)
+           fail wire_length_um: 2.3091e+05, recorded as 2.4493e+05 (within 4.9e+03)
+   SIGNOFF FAIL cve_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record still held T11's figures and no power figure, since no
+whole top run had passed since then. ``signoff run signoff/cve_top.toml
+--record`` on the same build wrote T15's figures into ``runs/signoff.csv``,
+and judged every other check again:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cve_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With that record, ``signoff run --release`` at each level, on the same
+build, each in an output folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS cve_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks in the same ``make signoff``:
+
+.. code-block:: text
+
+   scan: PASS cve_lane: 4 chains, 5027 flops, longest 1257, 2578 cycles, 24 s
+   scan: PASS cve_top: 20 chains, 22861 flops, longest 1257, 2578 cycles, 242 s
+   fourstate: PASS both: core outputs known for 200 clk cycles, ring outputs for 200; ...
+   LATENCY PASS                      (RTL, 4,086 matches, worst 5 cycles)
+   latency-netlist: PASS build/cve_lane/final.v: 4054 matches, worst 5 cycles, limit 6, 169 s
+   targets: PASS, 0 of 11 targets missed
+   clock_tree: PASS cve_top skew SS: 47.6 ps (at most 58.8 ps)
+   clock_tree: PASS cve_top skew FF: 35.5 ps (at most 58.8 ps)
+   clock_tree: FAIL u_lane2 insertion below the shared clock FF: 214.0 ps below top_clock_root at 25.7 ps (lane registers 239.7, facing top registers 226.3) (at most 210 ps)
+   clock_tree: FAIL u_lane3 insertion below the shared clock FF: 212.6 ps below top_clock_root at 25.7 ps (lane registers 238.3, facing top registers 226.3) (at most 210 ps)
+   clock_tree: FAIL, 2 missed
+   flat_timing: PASS, 0 missed (SS: setup +34.3 ps across the boundary and over the whole design, hold +21.7 ps)
+   flat_timing: PASS, 0 missed (FF: hold +39.0 ps across the boundary, +13.4 ps over the whole design)
+   model_check: PASS cve_lane SS, TT and FF: 298 ports within 5.0 ps of the flat design
+   model_check: PASS cve_top SS, TT and FF: 370 ports within 5.0 ps of the flat design
+
+Every synthesized netlist passed ``flow/check_macros.py`` (no
+``fakeram_256x128``). The clock check's two misses are T14's, as predicted:
+the taps now agree (register skew 65.9 -> 47.6 ps at SS), and lanes 2 and 3
+stand 13.4 and 12.0 ps late at FF against their facing registers, 4.0 and
+2.6 ps over the plan's 210 ps below the shared clock. The item stays open
+in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T13
+     - T15 (release 1.0)
+   * - top registers at SS, mean and spread (make check-clock)
+     - 364.0 ps, 65.9 ps (flow)
+     - 380.6 ps, 47.6 ps
+   * - top registers at FF, mean and spread
+     - 216.3 ps, 39.1 ps (flow)
+     - 225.4 ps, 35.5 ps
+   * - sign-off setup SS / hold FF
+     - +27.8 / +6.0 ps
+     - +42.8 / +6.6 ps
+   * - top cells
+     - 13,920
+     - 13,907
+   * - power, IR VDD / VSS (sign-off, lanes at their own 47.7 mW)
+     - lanes at Liberty power in that run
+     - 254.8 mW, 1.86% / 2.10%

@@ -153,6 +153,16 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 14,185 um², 56.5%
      - closure-clock-pins
+   * - lane
+     - R7
+     - release 1.0: GDS, views, whole sign-off
+     - +68.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 14,185 um², 56.5%
+     - closure-taps-models
    * - top
      - T1
      - placement
@@ -304,6 +314,16 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um²
      - closure-taps-models
+   * - top
+     - T15
+     - release 1.0: GDS, views, whole sign-off
+     - +42.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-taps-models
 
 Records:
 
@@ -330,9 +350,9 @@ Records:
   power grid.
 - ``closure-taps-models.rst``: T14, the top's taps and lanes matched on
   extracted wires in the ECO stage, the early timing models, and release
-  1.0.
+  1.0 (R7 and T15).
 
-R2's to R4's, R6's and T6's to T9's figures in the table are sign-off's, T10's to
+R2's to R4's, R6's, R7's, T6's to T9's and T15's figures in the table are sign-off's, T10's to
 T14's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

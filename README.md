@@ -12,16 +12,16 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
-**The design is not signed off.** The lane (`cve_lane`) has a SIGNOFF PASS
-from a whole `signoff run` on run R6. The top (`cve_top`), built from commit
-`96bcf6d` as run T13, passed 27 checks of a whole run, drc, slack, clocks,
-electrical, routing, LVS, power and IR among them. It failed levels and record,
-because the lane's sign-off run that it read had judged an earlier build of
-the lane's layout, and mutants, where the bench did not start ("Text file
-busy"); the mutant check run again alone on T13 passed. The top's register skew (65.9 ps at SS) is also over the plan's own
-58.8 ps. Release 1.0, one `make signoff` from a clean clone of `96bcf6d`, was
-started and has not been recorded yet. Every open item is in
-`signoff/pending` with its figure and cause.
+**Release 1.0** is one `make signoff` from a clean clone of commit
+`986c8ac` (runs R7 and T15, 2 h 0 min on eight threads). The lane
+(`cve_lane`) gives SIGNOFF PASS in it, and the top (`cve_top`) gives
+SIGNOFF PASS once `signoff run --record` has written its moved figures
+(the release run itself failed only the record check); `signoff run
+--release` then gave SIGNOFF PASS at both levels (`runs/closure-taps-models.rst`).
+**The block is not signed off in full:** of the project's own checks, one item
+of the clock check misses the plan's own limit, by 4.0 and 2.6 ps at FF on
+two lanes (below), and stays open in `signoff/pending`. Every other own
+check passes.
 
 The RTL is frozen at commit `6794afe`. The outline is fixed at 99.09 x
 148.50 um for the lane and 436.48 x 211.68 um for the top (`doc/plan.rst`,
@@ -35,47 +35,50 @@ of the run table in `runs/`; the commit is the one that built the run.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | bench `test=workload`, RTL `6794afe` | met |
-| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL and the lane's final netlist (4,054 matches) | `make latency`, `make latency-netlist`, R6 `61914a1` | met |
-| lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R6 `61914a1` | met |
-| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,920 | T13 `96bcf6d` | met |
-| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,484 routed | R6, T13 | met |
-| lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R6 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup +27.8 ps SS, hold +6.0 ps FF | T13 sign-off | met |
-| lane utilization | 56% | 56.49% | R6 sign-off | met |
-| outline | about 2:1, fixed at RTL freeze | lane 14,714.9 um², top 92,394.5 um² (2.062:1) | R6, T11 sign-off goals | met |
-| channels between lanes | at most 10 um | 9.97 um | T11, `make check-targets` | met |
-| SLVT share | at most 28% of cells | lane 0%, top 0.19%, block 0.02% | R6, T11, `make check-targets` | met |
-| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R6, T11, `make check-targets` | met |
-| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.7 mW | R6, T12 (the grid of `96bcf6d`) | met |
-| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R6, T13 sign-off | met |
-| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R6, T13 sign-off | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R6 `61914a1` | met |
-| top sign-off | SIGNOFF PASS | 27 passed; levels and record failed on a lane run of an earlier lane build, mutants on a bench that did not start (passed when run again alone) | T13 `96bcf6d` | open |
-| lanes against the top registers facing them | within 20 ps (plan) | +2.3 to +13.8 ps at SS and FF | T11, `make check-clock` | met |
-| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 302 to 306 ps SS, 195 to 199 ps FF; 357 ps and 214 ps from the pin | T11, `make check-clock` | met |
-| top clock skew | at most 58.8 ps (plan) | 65.9 ps SS, 39.1 ps FF: the taps drift apart once routed | T13 (68.3 ps in T11) | open |
-| flat timing across the hierarchy | met at SS and FF | setup +27.8 ps SS, hold +10.9 ps FF (boundary +74.9 and +39.0 ps) | T11 with R6, `make flat-timing` | met |
-| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains (R4, T9) | `tests/scan/run.sh` | not rerun since T9 |
-| top timing models against flat timing | within 5 ps | setup and inputs within 0.6 ps; outputs' earliest change up to 199.7 ps late | T11, `make check-model` | open |
+| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | release 1.0 sign-off bench (R7), `986c8ac` | met |
+| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL (4,086 matches) and the lane's final netlist (4,054) | release 1.0 (R7), `986c8ac` | met |
+| lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R7, `986c8ac` | met |
+| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,907 | T15, `986c8ac` | met |
+| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,471 routed | R7, T15 | met |
+| lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R7 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +42.8 ps SS, hold +6.6 ps FF | T15 sign-off | met |
+| lane utilization | 56% | 56.49% | R7, `make check-targets` | met |
+| outline | about 2:1, fixed at RTL freeze | lane 14,715 um², top 92,395 um² (2.062:1) | R7, T15 sign-off goals | met |
+| channels between lanes | at most 10 um | 9.97 um | T15, `make check-targets` | met |
+| SLVT share | at most 28% of cells | lane 0%, top 0.19%, block 0.02% | R7, T15, `make check-targets` | met |
+| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R7, T15, `make check-targets` | met |
+| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.8 mW, each lane at its own 47.7 mW | R7, T15 sign-off | met |
+| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R7, T15 sign-off | met |
+| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R7, T15 sign-off | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R7, `986c8ac` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, after `--record` wrote T15's figures (the release run itself failed only record, which held T11's) | T15, `986c8ac` | met |
+| top clock skew | at most 58.8 ps (plan) | 47.6 ps SS, 35.5 ps FF | T15, `make check-clock` | met |
+| lanes against the top registers facing them | within 20 ps (plan) | -2.0 to +13.4 ps at SS and FF | T15, `make check-clock` | met |
+| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 328.9 to 334.0 ps SS; 206.7 to 214.0 ps FF, lanes 2 and 3 over by 4.0 and 2.6 ps | T15, `make check-clock` | open |
+| flat timing across the hierarchy | met at SS and FF | setup +34.3 ps SS, hold +13.4 ps FF (boundary hold +39.0 ps FF) | R7 with T15, `make flat-timing` | met |
+| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | release 1.0, `tests/scan/run.sh` | met |
+| four-state reset | outputs known after reset | pass, both domains alone and together | release 1.0, `make fourstate` | met |
+| timing models against flat timing | within 5 ps | within 0.7 ps at both levels and every corner, with the early models | release 1.0, `make check-model` | met |
 
 ## What is closed and what is open
 
-Closed in this round: the clock pin moved to the middle of the south edge
-and the chain ports next to their lanes (flat timing now passes), the top's
-clock-pin slew (each staging SRAM has a clock buffer of its own), the top's
-power and IR (five mesh straps under each bump), the lane's insertion delay
-(clock-gate clusters of their own, 29 ps off at SS), and a scripted ECO stage
-on the routed database. The clock check's insertion limit was re-derived
-from the hold margin that it protects (`doc/plan.rst`, Clock tree targets).
+Closed in this round: the top's register skew (the ECO stage now matches the
+top's taps and lanes again on the routed database's own extraction, where
+the estimates of the earlier stages had let the taps drift 44 ps apart), a
+tap that took no register and carried 24 delay buffers, the timing models'
+early outputs (each corner now has an early model beside the late one, and
+the model check passes at both levels), and the top's sign-off record.
 
-Open: the top's register skew, where the taps that the tree stage matched on
-placement estimates drift up to 60 ps apart once routed (the next fix is to
-match them again on routed wires, as the lanes are); a whole top run that
-reads a lane run of the same lane layout, which release 1.0 gives; and the
-top's timing models, whose outputs' earliest change comes from the latest
-path (`doc/integration.rst`, Timing model check). The run records in `runs/`
-give the causes and the attempts.
+Open: the plan's limit on the clock insertion below the buffer that a lane
+shares with the top registers facing it, at FF, where lanes 2 and 3 stand
+4.0 and 2.6 ps over 210 ps. The lanes' own tree is slower against the top's
+at FF than at SS, so lanes matched on the mean of both corners come out late
+at FF; one delay buffer less in their feed would put them past the 20 ps
+that the plan allows at SS. The next fix, choosing each lane's feed from
+that buffer and the size of the lane's own clock buffer together, is in
+`signoff/pending` with its estimate. The flat timing check, the proof that
+the limit stands for, passes with hold +39.0 ps across the boundary at FF.
+The run records in `runs/` give the causes and the attempts.
 
 ## Hand-off views
 
@@ -124,8 +127,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
                      # level and the project's own checks
 
 `build/` holds every generated file and may be a link to a cache folder. CI
-takes about 25 minutes, most of it in the mutant runs of the two levels.
-`make signoff` takes about two hours on eight threads.
+takes about 15 to 25 minutes, most of it in the mutant runs of the two
+levels. `make signoff` took 2 h 0 min on eight threads for release 1.0.
 
 ## Known weaknesses
 
