@@ -677,7 +677,10 @@ clock check, which stays open in ``signoff/pending``:
   210 ps. That limit stands for the hold margin of the paths between the
   levels, and the flat timing of the same release, which times those paths
   with both netlists and their parasitics, passes with hold +39.0 ps across
-  the boundary at FF and +13.4 ps over the whole design.
+  the boundary at FF and +13.4 ps over the whole design. The ECO stage
+  committed since chooses each lane's feed by cell size; on the release's
+  routed top (trial T16, not signed off) it left lane 2 at 210.1 ps and the
+  other lanes inside the limit.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

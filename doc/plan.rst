@@ -541,9 +541,11 @@ adds only the short trees below them:
   same delay until the lanes and the top registers facing them agree, on
   average over SS and FF. After global routing the lanes are matched again on
   the routed wires.
-- The ECO stage matches the taps and the lanes once more on the routed
-  database's extraction, which found the tree's runs 23 to 45 ps faster by
-  tap than the estimates that the earlier stages match on (run T14).
+- The ECO stage matches the taps once more on the routed database's
+  extraction, which found the tree's runs 23 to 45 ps faster by tap than the
+  estimates that the earlier stages match on (run T14), and chooses each
+  lane's feed there by the size of the lane's clock buffer and of the delay
+  buffer ahead of it, against the limits below (run T16).
 - A tap that takes no register is removed.
 
 With the clock pin at the middle of the south edge, the farthest lane's pin

@@ -112,6 +112,7 @@ set needs_eco [expr {[slack max ss] < $eco_setup_margin || [slack min ss] < $eco
 set top_taps [expr {[llength [top_tap_buffers]] > 0}]
 set needs_eco [expr {$needs_eco || $top_taps}]
 set clock_lines {}
+set ::eco_reroute_nets {}
 
 set after $before
 if {$needs_eco} {
@@ -213,6 +214,12 @@ if {$needs_eco} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # Nets that lost a delay buffer from the lanes' feeds (flow/taps.tcl)
+  foreach net $::eco_reroute_nets {
+    if {[$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
     }
   }
   dict for {name net} $touched {

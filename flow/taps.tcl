@@ -8,10 +8,10 @@
 # The taps' means then spread over 44 ps at SS, and the registers' arrivals
 # over 65.9 ps against the plan's 58.8. The ECO stage reads that extraction,
 # so it matches the taps and the lanes again on it: an early tap gets delay
-# buffers ahead of its buffer, and a lane left early against the top's
-# registers that face it gets them in its own feed. A new buffer's own nets
-# have no extracted wires until the next extraction; it stands by the pin
-# that it drives, so those wires are short.
+# buffers ahead of its buffer, and each lane's feed is chosen against the
+# plan's limits (below). A new buffer's own nets have no extracted wires
+# until the next extraction; it stands by the pin that it drives, so those
+# wires are short.
 
 # The tree stage names each tap's buffer after its place in the H-tree
 # (top_clock_hwew) or on a spur (top_clock_hw_spur_mid).
@@ -101,19 +101,123 @@ proc mean_ss_ff {pin} {
   return [expr {([pin_arrival $pin ss] + [pin_arrival $pin ff]) / 2.0}]
 }
 
-# Delay buffers ahead of the pin until they add the delay asked for, to
-# within half the tolerance. Returns the delay that they add.
+# Delay buffers ahead of the pin until they add the delay asked for, on the
+# mean of SS and FF, to within half the tolerance. Returns the delay that
+# they add at SS and at FF.
 proc pad_pin {pin master prefix delay tolerance} {
-  set added 0.0
+  set added {ss 0.0 ff 0.0}
   set first ""
-  for {set count 1} {$count <= 8 && $delay - $added > $tolerance / 2.0} {incr count} {
+  for {set count 1} {$count <= 8 && $delay - ([dict get $added ss] + [dict get $added ff]) / 2.0 > $tolerance / 2.0} {incr count} {
     set buffer [eco_delay_buffer $pin $master $prefix$count]
     if {$first eq ""} {
       set first [$buffer getName]/A
     }
-    set added [expr {[mean_ss_ff $pin] - [mean_ss_ff $first]}]
+    foreach corner {ss ff} {
+      dict set added $corner [expr {[pin_arrival $pin $corner] - [pin_arrival $first $corner]}]
+    }
   }
   return $added
+}
+
+# The delay buffers that earlier stages put in a lane's feed, nearest the
+# lane's own buffer first.
+proc lane_feed_pads {lane feed} {
+  set pads {}
+  set inst $feed
+  while 1 {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match ${lane}_clock_* [$inst getName]]} break
+    lappend pads $inst
+  }
+  return $pads
+}
+
+# The delay that a buffer in a feed adds: the arrival at the pin that it
+# drives less that at its input, at SS and FF.
+proc pad_delay {inst} {
+  set next ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set next [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      break
+    }
+  }
+  if {$next eq ""} {
+    error "taps: [$inst getName] drives nothing"
+  }
+  set delay {}
+  foreach corner {ss ff} {
+    dict set delay $corner [expr {[pin_arrival $next $corner] - [pin_arrival [$inst getName]/A $corner]}]
+  }
+  return $delay
+}
+
+# A delay buffer leaves the feed: its loads go back to its input net, whose
+# wires are routed again.
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  remove_pad [$inst getName]
+  lappend ::eco_reroute_nets $input
+}
+
+proc pad_delay_negated {inst} {
+  return [dict map {corner value} [pad_delay $inst] {expr {-$value}}]
+}
+
+# The change of arrival at the pin when cells take other masters ({cell
+# master ...}), at SS and FF; the cells keep their own masters.
+proc swaps_delay {swaps pin} {
+  set before [dict create ss [pin_arrival $pin ss] ff [pin_arrival $pin ff]]
+  set originals {}
+  foreach {inst master} $swaps {
+    lappend originals $inst [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  set delta [dict map {corner value} $before {expr {[pin_arrival $pin $corner] - $value}}]
+  foreach {inst master} $originals {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  return $delta
+}
+
+# The nets on a clock pin's path up to the root, deepest first, through
+# buffers and clock gates, as the project's clock check walks them. The check
+# keeps its own copy, so that it does not rest on the flow that it judges.
+proc clock_chain_up {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend chain $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Arrival at SS and FF at the output that drives the deepest clock net which
+# the lane's pin and every one of its facing registers share.
+proc shared_clock_arrival {iterm facing_pins} {
+  set shared [clock_chain_up $iterm]
+  foreach pin $facing_pins {
+    lassign [sta::sta_to_db_pin [sta::find_pin $pin]] register
+    set chain [clock_chain_up $register]
+    set shared [lmap net $shared {if {$net ni $chain} continue; set net}]
+  }
+  if {![llength $shared]} {
+    error "taps: [[$iterm getInst] getName] and its facing registers share no clock net"
+  }
+  set driver [[lindex $shared 0] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "taps: the clock net that [[$iterm getInst] getName] shares has no driver"
+  }
+  set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  return [dict create ss [pin_arrival $pin ss] ff [pin_arrival $pin ff]]
 }
 
 # Taps that hold registers, with their registers' clock pins.
@@ -137,6 +241,7 @@ proc tap_pins {} {
 # taps' new delay, gets them in its own feed. Returns the report lines.
 proc match_clock_extracted {} {
   global tap_tolerance tap_delay_buffer block_masters clock_port lane_tolerance lane_delay_buffer
+  global lane_buffer_sizes lane_pad_sizes lane_insertion_limit
   set pins [tap_pins]
   set lane_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -150,9 +255,17 @@ proc match_clock_extracted {} {
   # Every error from the extraction, before any edit
   set arrivals [dict map {tap below} $pins {pins_mean_arrival $below}]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set lane_errors {}
+  set differences_before {}
   foreach iterm $lane_pins {
-    dict set lane_errors [[$iterm getInst] getName] [lane_error $iterm $facing]
+    dict set differences_before [[$iterm getInst] getName] [lane_differences $iterm $facing]
+  }
+  set lane_before {}
+  foreach iterm $lane_pins {
+    set lane [[$iterm getInst] getName]
+    set pin $lane/[[$iterm getMTerm] getName]
+    dict set lane_before $lane registers ss [expr {[pin_arrival $pin ss] + [lane_insertion ss]}]
+    dict set lane_before $lane registers ff [expr {[pin_arrival $pin ff] + [lane_insertion ff]}]
+    dict set lane_before $lane shared [shared_clock_arrival $iterm [dict get $facing [$iterm getInst]]]
   }
   set tap_of {}
   dict for {tap below} $pins {
@@ -164,34 +277,114 @@ proc match_clock_extracted {} {
   set shifts {}
   set count 0
   dict for {tap arrival} $arrivals {
-    set shift 0.0
+    set shift {ss 0.0 ff 0.0}
     if {$arrival < $latest - $tap_tolerance / 2.0} {
       set shift [pad_pin $tap/A $tap_delay_buffer ${tap}_eco_pad [expr {$latest - $arrival}] $tap_tolerance]
       incr count [llength [get_cells -quiet ${tap}_eco_pad*]]
     }
     dict set shifts $tap $shift
-    lappend lines [format "tap %s: %.1f ps early, %.1f ps added" $tap [expr {$latest - $arrival}] $shift]
+    lappend lines [format "tap %s: %.1f ps early, %.1f ps SS and %.1f ps FF added" $tap [expr {$latest - $arrival}] \
+      [dict get $shift ss] [dict get $shift ff]]
   }
   lappend lines "$count delay buffers ahead of the taps"
 
+  # One delay buffer's own delay, from a tap that took one
+  set typical_pad ""
+  dict for {tap shift} $shifts {
+    if {[llength [get_cells -quiet ${tap}_eco_pad*]] == 1} {
+      set typical_pad $shift
+      break
+    }
+  }
+
+  # LANES
+  # Each lane's feed is chosen among its present state, the nearest delay
+  # buffer of its feed taken out, one delay buffer more, and other sizes of
+  # its own clock buffer and of the nearest delay buffer. Every choice is
+  # judged on the extraction by the plan's limits: the lane within the
+  # tolerance of the top registers facing it at SS and FF, and the lane and
+  # those registers within the insertion limit below the clock net that they
+  # share. The choice whose smallest margin is largest is taken. Matched on
+  # the mean of SS and FF, lanes 2 and 3 of release 1.0 stood 12.0 and
+  # 13.4 ps late at FF, 2.6 and 4.0 ps over that limit (run T15); the lanes'
+  # own tree is slower against the top's at FF than at SS, and one delay
+  # buffer and its wire (about 36 ps at SS and 20 ps at FF in T16) is too
+  # coarse to hold both corners, so the sizes serve as the finer step.
   foreach iterm $lane_pins {
     set lane [[$iterm getInst] getName]
-    set moved {}
-    foreach pin [dict get $facing [$iterm getInst]] {
-      set name [get_full_name [sta::find_pin $pin]]
-      if {[dict exists $tap_of $name]} {
-        lappend moved [dict get $shifts [dict get $tap_of $name]]
-      } else {
-        lappend moved 0.0
+    set differences [dict get $differences_before $lane]
+    set error {}
+    foreach corner {ss ff} {
+      set moved {}
+      foreach pin [dict get $facing [$iterm getInst]] {
+        set name [get_full_name [sta::find_pin $pin]]
+        if {[dict exists $tap_of $name]} {
+          lappend moved [dict get $shifts [dict get $tap_of $name] $corner]
+        } else {
+          lappend moved 0.0
+        }
+      }
+      dict set error $corner [expr {[dict get $differences $corner] - [tcl::mathop::+ {*}$moved] / [llength $moved]}]
+    }
+    set feed [[[$iterm getNet] getFirstOutput] getInst]
+    set pads [lane_feed_pads $lane $feed]
+    set lane_regs [dict get $lane_before $lane registers]
+    set shared [dict get $lane_before $lane shared]
+
+    # Changes and their delay at SS and FF
+    set options [list [list "as it is" {} {ss 0.0 ff 0.0}]]
+    if {[llength $pads]} {
+      lappend options [list "nearest delay buffer out" [list remove [lindex $pads 0]] [pad_delay_negated [lindex $pads 0]]]
+    }
+    if {$typical_pad ne ""} {
+      lappend options [list "one delay buffer more" [list add] $typical_pad]
+    }
+    # Sizes of the lane's buffer and of the nearest delay buffer, each
+    # combination read on the extraction with both cells swapped
+    set pin $lane/[[$iterm getMTerm] getName]
+    set pad_sizes [expr {[llength $pads] ? $lane_pad_sizes : [list ""]}]
+    foreach buffer_master $lane_buffer_sizes {
+      foreach pad_master $pad_sizes {
+        set swaps [list $feed $buffer_master]
+        if {$pad_master ne ""} {
+          lappend swaps [lindex $pads 0] $pad_master
+        }
+        set label "lane buffer $buffer_master[expr {$pad_master ne "" ? ", delay buffer $pad_master" : ""}]"
+        lappend options [list $label [list swap $swaps] [swaps_delay $swaps $pin]]
       }
     }
-    set error [expr {[dict get $lane_errors $lane] - [tcl::mathop::+ {*}$moved] / [llength $moved]}]
-    set feed [[[$iterm getNet] getFirstOutput] getInst]
-    set added 0.0
-    if {$error < -$lane_tolerance / 2.0} {
-      set added [pad_pin [$feed getName]/A $lane_delay_buffer ${lane}_clock_eco_pad [expr {-$error}] $lane_tolerance]
+
+    set best ""
+    foreach option $options {
+      lassign $option label actions delta
+      set margins {}
+      foreach corner {ss ff} {
+        set lane_after [expr {[dict get $lane_regs $corner] + [dict get $delta $corner]}]
+        set facing_after [expr {[dict get $lane_regs $corner] - [dict get $error $corner]}]
+        set error_after [expr {[dict get $error $corner] + [dict get $delta $corner]}]
+        set below [expr {max($lane_after, $facing_after) - [dict get $shared $corner]}]
+        lappend margins [expr {$lane_tolerance - abs($error_after)}] [expr {[dict get $lane_insertion_limit $corner] - $below}]
+      }
+      set margin [tcl::mathfunc::min {*}$margins]
+      lappend lines [format "%s: %s: %+.1f ps SS, %+.1f ps FF against its facing registers, smallest margin %.1f ps" $lane $label \
+        [expr {[dict get $error ss] + [dict get $delta ss]}] [expr {[dict get $error ff] + [dict get $delta ff]}] $margin]
+      if {$best eq "" || $margin > [lindex $best 0] + 0.5} {
+        set best [list $margin $label $actions]
+      }
     }
-    lappend lines [format "%s: %+.1f ps against its facing registers after the taps' delay, %.1f ps added" $lane $error $added]
+    lassign $best margin label actions
+    foreach {action argument} [concat $actions {}] {
+      switch $action {
+        remove {remove_delay_buffer $argument}
+        swap {
+          foreach {inst master} $argument {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+          }
+        }
+        add {pad_pin [$feed getName]/A $lane_delay_buffer ${lane}_clock_eco_pad 1.0 0.0}
+      }
+    }
+    lappend lines [format "%s: taken: %s" $lane $label]
   }
   return $lines
 }

@@ -240,3 +240,52 @@ in ``signoff/pending``.
    * - power, IR VDD / VSS (sign-off, lanes at their own 47.7 mW)
      - lanes at Liberty power in that run
      - 254.8 mW, 1.86% / 2.10%
+
+Lane feeds chosen by size (trial T16)
+-------------------------------------
+
+T16 is release 1.0's routed top (T15's ``9_route.odb`` and its
+extraction) through a new ECO stage and the final stage, in a worktree of
+its own. It is a trial: no GDS, views or sign-off run was made of it.
+
+The ECO stage now chooses each lane's feed among its present state, the
+nearest delay buffer of the feed taken out, one delay buffer more, and the
+sizes of the lane's own clock buffer (BUFx8 to BUFx16f) and of the delay
+buffer nearest it (BUFx2 to BUFx8), each combination read on the extraction
+with both cells swapped. Each choice is judged by the plan's limits (the lane
+within 20 ps of its facing registers at SS and FF, and both within 350 and
+210 ps below the clock net that they share), and the one whose smallest
+margin is largest is taken. A first T16 run offered only larger lane
+buffers and the delay buffer's removal, and showed both to be no help: a
+larger lane buffer makes the lane later (BUFx24 +5.1 ps at SS, +3.8 ps at FF
+on lane 2), since its input loads the delay buffer, and the removal took
+35.9 ps at SS and 19.5 ps at FF out, much more than the buffer's own delay,
+since the buffer also drove 10 um of wire to the lane buffer.
+
+The second run's choices and the result on the final database's extraction
+(``make check-clock``, the flow's extraction for SS and FF):
+
+.. code-block:: text
+
+   eco: u_lane2: lane buffer BUFx12f_ASAP7_75t_L, delay buffer BUFx6f_ASAP7_75t_L: -6.9 ps SS, +7.7 ps FF against its facing registers, smallest margin 0.1 ps
+   eco: u_lane3: lane buffer BUFx12f_ASAP7_75t_L, delay buffer BUFx6f_ASAP7_75t_L: -7.9 ps SS, +6.4 ps FF against its facing registers, smallest margin 1.3 ps
+   eco: after ss: setup 48.2 ps, hold 11.4 ps
+   eco: after ff: setup 204.5 ps, hold 8.2 ps
+   clock_tree: PASS cve_top skew SS: 47.8 ps (at most 58.8 ps)
+   clock_tree: PASS u_lane2 clocked against the top FF: lane registers 235.8 ps (pin 114.9 + insertion 120.9), 162 top registers facing it 226.9 ps (220.8 to 244.3), lane minus top +8.9 ps (within 20 ps)
+   clock_tree: FAIL u_lane2 insertion below the shared clock FF: 210.1 ps below top_clock_root at 25.7 ps (lane registers 235.8, facing top registers 226.9) (at most 210 ps)
+   clock_tree: PASS u_lane3 insertion below the shared clock FF: 208.8 ps below top_clock_root at 25.7 ps (lane registers 234.5, facing top registers 226.9) (at most 210 ps)
+   clock_tree: FAIL, 1 missed
+
+Lanes 0 and 1 now stand at 204.9 and 203.4 ps and lane 3 at 208.8 ps; lane
+2 misses by 0.1 ps, where the choice had predicted 0.1 ps of margin. The
+router's and the extraction's change after the ECO moved it by 0.2 ps. No
+size of the two cells puts lane 2 more than 0.1 ps inside all four limits on
+this database: the lane must stand within 20 ps at SS and is about 9 ps
+later at FF than at SS against the top, and the top's registers that face it
+stand 201.2 ps below the shared root at FF, which leaves the lane 8.8 ps
+above them at FF at most. This is the third attempt at this item (T14 on the
+mean, T14 at FF, T16 by size); it stays in ``signoff/pending`` with T16's
+210.1 ps as its best figure. The flow keeps T16's ECO stage: every lane
+stands closer to the limits than before, and the next release runs it
+whole.

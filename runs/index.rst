@@ -324,6 +324,17 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-taps-models
+   * - top
+     - T16
+     - trial: T15's routed database through the ECO stage that chooses the
+       lanes' feeds by cell size, and the final stage
+     - +48.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 92,395 um²
+     - closure-taps-models
 
 Records:
 
@@ -350,10 +361,10 @@ Records:
   power grid.
 - ``closure-taps-models.rst``: T14, the top's taps and lanes matched on
   extracted wires in the ECO stage, the early timing models, and release
-  1.0 (R7 and T15).
+  1.0 (R7 and T15), and T16, the lanes' feeds chosen by cell size.
 
 R2's to R4's, R6's, R7's, T6's to T9's and T15's figures in the table are sign-off's, T10's to
-T14's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
+T14's, T16's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional
 budget of the chain outputs that the top's SDC now gives (294 ps outside);

@@ -89,6 +89,14 @@ set lane_insertion_file build/cve_lane/views/cve_lane_ss.insertion
 set lane_buffer BUFx12f_ASAP7_75t_L
 set lane_delay_buffer BUFx2_ASAP7_75t_L
 set lane_tolerance 20.0
+# The ECO stage chooses each lane's feed against the plan's limits (doc/plan.rst,
+# Clock tree targets): the lane within lane_tolerance of its facing
+# registers, and both within these insertion delays, in ps, below the clock
+# net that they share. The lane's buffer and the delay buffer nearest it may
+# take these sizes there.
+set lane_insertion_limit {ss 350.0 ff 210.0}
+set lane_buffer_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # TIMING REPAIR
 # The strips are mostly empty, so hold repair may add as many buffers as the

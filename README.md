@@ -20,7 +20,8 @@ SIGNOFF PASS once `signoff run --record` has written its moved figures
 --release` then gave SIGNOFF PASS at both levels (`runs/closure-taps-models.rst`).
 **The block is not signed off in full:** of the project's own checks, one item
 of the clock check misses the plan's own limit, by 4.0 and 2.6 ps at FF on
-two lanes (below), and stays open in `signoff/pending`. Every other own
+two lanes in the release (0.1 ps on one lane with the ECO step committed
+since, trial T16), and stays open in `signoff/pending`. Every other own
 check passes.
 
 The RTL is frozen at commit `6794afe`. The outline is fixed at 99.09 x
@@ -54,7 +55,7 @@ of the run table in `runs/`; the commit is the one that built the run.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, after `--record` wrote T15's figures (the release run itself failed only record, which held T11's) | T15, `986c8ac` | met |
 | top clock skew | at most 58.8 ps (plan) | 47.6 ps SS, 35.5 ps FF | T15, `make check-clock` | met |
 | lanes against the top registers facing them | within 20 ps (plan) | -2.0 to +13.4 ps at SS and FF | T15, `make check-clock` | met |
-| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 328.9 to 334.0 ps SS; 206.7 to 214.0 ps FF, lanes 2 and 3 over by 4.0 and 2.6 ps | T15, `make check-clock` | open |
+| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 328.9 to 334.0 ps SS; 206.7 to 214.0 ps FF, lanes 2 and 3 over by 4.0 and 2.6 ps (T15); best 203.4 to 210.1 ps FF, lane 2 over by 0.1 ps (trial T16, the committed ECO stage) | T15, T16, `make check-clock` | open |
 | flat timing across the hierarchy | met at SS and FF | setup +34.3 ps SS, hold +13.4 ps FF (boundary hold +39.0 ps FF) | R7 with T15, `make flat-timing` | met |
 | scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | release 1.0, `tests/scan/run.sh` | met |
 | four-state reset | outputs known after reset | pass, both domains alone and together | release 1.0, `make fourstate` | met |
@@ -70,15 +71,19 @@ early outputs (each corner now has an early model beside the late one, and
 the model check passes at both levels), and the top's sign-off record.
 
 Open: the plan's limit on the clock insertion below the buffer that a lane
-shares with the top registers facing it, at FF, where lanes 2 and 3 stand
-4.0 and 2.6 ps over 210 ps. The lanes' own tree is slower against the top's
-at FF than at SS, so lanes matched on the mean of both corners come out late
-at FF; one delay buffer less in their feed would put them past the 20 ps
-that the plan allows at SS. The next fix, choosing each lane's feed from
-that buffer and the size of the lane's own clock buffer together, is in
-`signoff/pending` with its estimate. The flat timing check, the proof that
-the limit stands for, passes with hold +39.0 ps across the boundary at FF.
-The run records in `runs/` give the causes and the attempts.
+shares with the top registers facing it, at FF. In release 1.0 lanes 2 and 3
+stand 4.0 and 2.6 ps over 210 ps. The lanes' own tree is slower against the
+top's at FF than at SS, so a lane held within 20 ps of its facing registers
+at SS comes out about 9 ps later at FF. The ECO stage committed after the
+release chooses each lane's feed by the size of its clock buffer and of the
+delay buffer ahead of it; on release 1.0's routed top (trial T16, ECO and
+final stages only) it brought lanes 0, 1 and 3 inside the limit and lane 2
+to 210.1 ps, 0.1 ps over. After three attempts the item stays in
+`signoff/pending` with that figure and what would close it; the flat timing
+check, the proof that the limit stands for, passes with hold +39.0 ps
+across the boundary at FF. The run records in `runs/` give the causes and
+the attempts. The committed flow differs from release 1.0's only in that
+ECO step, which has not yet run in a whole `make signoff`.
 
 ## Hand-off views
 
