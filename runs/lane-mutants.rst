@@ -149,3 +149,29 @@ What is still open or was not checked:
   which for mutants 8 and 10 opens the unmutated gate as well and hides the
   difference.
 - Gate simulation was not run.
+
+Mutant 23 and the proof's time limit (release 1.0)
+--------------------------------------------------
+
+Mutant 23 drops the reset of ``u_decoder.no_distance``. Reading the RTL:
+the register is read in one place, when a literal-table lookup in the second
+decode stage yields a length symbol (``cve_lane_decoder.sv`` around line
+825), and such lookups are made only in the ``DATA`` state. ``DATA`` is
+entered from the tree-building state only through ``tree_swap``, which
+writes ``no_distance`` in the same cycle (around line 1017), or from
+``DISTANCE``, which is entered only from ``DATA``. So after any reset the
+register is written before it is read, and its reset value never reaches a
+port. This is a reading, not a proof of our own.
+
+The sign-off tool counts the mutant as caught only when its own
+equivalence proof ends. Its command lines limit that proof to 16 s of CPU
+(pdr) and 20 s (dprove). The configuration's patience does not raise those
+limits: the proof commands read ``prlimit --cpu=16`` and ``--cpu=20`` at a
+patience of 12 (release 1.0) and of 30 (a scratch run of the mutant check
+alone), so the earlier belief that a patience of 12 doubled its time was
+wrong. The pdr proof took 8.78 s and 5.98 s in release 1.0's lane runs, and
+ran out of its 16 s in a local CI run on an otherwise idle machine, where
+the lane then scored 25 of 30 against 85%. The row
+``cve_lane:mutants:all`` in ``signoff/pending`` (reason starting ``tool:``)
+records this; where the proof ends in time, the check passes and the tool
+notes that nothing fails under the row.

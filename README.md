@@ -146,10 +146,14 @@ levels. `make signoff` took 2 h 0 min on eight threads for release 1.0.
   change nothing that reaches the lane's ports under any inputs, because each
   mutated value is read only in cycles or bits where it equals the real one,
   so no test can catch them (run record Lane mutant survivors). Mutant 23,
-  the lost reset of `u_decoder.no_distance`, counts only when sign-off proves
-  it equivalent, which took 7.9 s and 15.5 s of CPU in two runs; the lane's
-  sign-off now runs at twelve times the default time-outs, and the release's
-  function checks run on a quiet machine.
+  the lost reset of `u_decoder.no_distance`, counts only when sign-off's own
+  equivalence proof ends within a fixed 16 s of CPU, which the
+  configuration's patience does not raise (seen at 12 and at 30, where the
+  tool's help says patience multiplies every time-out). The proof took 6 to
+  9 s in release 1.0 and ran out once in a local CI run, so the row
+  `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. No own
+  check stands in yet; the record gives the reading that the register is
+  always written before it is read.
 - The timing models that `write_timing_model` writes keep one arc a pin, from
   the latest path, so each corner also has an early model
   (`flow/early_model.tcl`) for a chip's min analysis. The top's own flow and
