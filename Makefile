@@ -237,7 +237,7 @@ signoff:
 	signoff run signoff/cve_top.toml --out build/signoff/cve_top || status=1; \
 	tests/scan/run.sh cve_lane || status=1; \
 	tests/scan/run.sh cve_top || status=1; \
-	for step in fourstate latency latency-netlist check-targets check-clock flat-timing check-model; do \
+	for step in fourstate latency reset-order latency-netlist check-targets check-clock flat-timing check-model; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

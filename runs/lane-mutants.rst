@@ -175,3 +175,27 @@ the lane then scored 25 of 30 against 85%. The row
 ``cve_lane:mutants:all`` in ``signoff/pending`` (reason starting ``tool:``)
 records this; where the proof ends in time, the check passes and the tool
 notes that nothing fails under the row.
+
+The project's own check that stands in is ``make reset-order``
+(``tests/reset_order/run.sh``, in CI and in ``make signoff``). It binds a
+probe into every lane decoder of the match latency test's RTL bench, counts
+each length symbol out of the literal table (the one place that reads
+``no_distance``) and fails on any that comes before a tree swap since the
+last reset, on a lane that reads none, or on a report it can't read. It is a
+simulation over the latency test's pages, not a proof. On the RTL:
+
+.. code-block:: text
+
+   RESET_ORDER cve_latency_tb.dut.u_lane0.u_decoder.reset_order_probe reads 1313 early 0
+   RESET_ORDER cve_latency_tb.dut.u_lane1.u_decoder.reset_order_probe reads 1570 early 0
+   RESET_ORDER cve_latency_tb.dut.u_lane2.u_decoder.reset_order_probe reads 747 early 0
+   RESET_ORDER cve_latency_tb.dut.u_lane3.u_decoder.reset_order_probe reads 482 early 0
+   reset_order: PASS 4 decoders, 4112 reads of no_distance, none before a tree swap since reset
+
+On a copy of the decoder whose tree swap never fires (``tree_swap = 1'b0``
+where the trees are taken, given with ``--decoder``), it fails, as it must:
+
+.. code-block:: text
+
+   RESET_ORDER cve_latency_tb.dut.u_lane0.u_decoder.reset_order_probe reads 6 early 6
+   reset_order: FAIL cve_latency_tb.dut.u_lane0.u_decoder.reset_order_probe, ...: no read, or a read before any tree swap since reset

@@ -1,9 +1,9 @@
 # TESTS
 # make ci is the test command of the README and of continuous integration.
 
-.PHONY: ci test-model latency latency-netlist fourstate function function-lane function-top
+.PHONY: ci test-model latency latency-netlist fourstate reset-order function function-lane function-top
 
-CI_STEPS := test-model latency fourstate function-lane function-top ci-flow
+CI_STEPS := test-model latency reset-order fourstate function-lane function-top ci-flow
 
 test-model:
 	cd tests && python3 -m pytest -q -p no:cacheprovider test_model.py
@@ -19,6 +19,11 @@ latency-netlist:
 
 fourstate:
 	tests/fourstate/run.sh
+
+# The reset order of the lane decoder's no_distance, standing in for
+# sign-off's proof of mutant 23 where that runs out of time.
+reset-order:
+	tests/reset_order/run.sh
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants at each level
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

@@ -104,7 +104,7 @@ withdrawn 256x128 macro to 256x64 macros.
 | `doc/` | the plan (specification with floorplan and clocking), the interface, integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the two SRAM macros and of the clock-gate cell |
 | `model/` | Python reference model and the dynamic-Huffman page generator |
-| `tests/` | model tests, generated vectors (`tests/cases`), the match-latency test, the four-state reset check, the scan shift test |
+| `tests/` | model tests, generated vectors (`tests/cases`), the match-latency test, the four-state reset check, the scan shift test, the lane decoder's reset order (`tests/reset_order`) |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, settings and pin orders |
@@ -121,8 +121,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci          # the test command: model tests, match latency, four-state
-                     # reset check, sign-off function checks at both levels,
+    make ci          # the test command: model tests, match latency, the lane
+                     # decoder's reset order, four-state reset check,
+                     # sign-off function checks at both levels,
                      # lane flow to global placement with its checks and the
                      # early sign-off runs
     make place-lane  # lane from RTL to placement; place-top likewise
@@ -151,9 +152,10 @@ levels. `make signoff` took 2 h 0 min on eight threads for release 1.0.
   configuration's patience does not raise (seen at 12 and at 30, where the
   tool's help says patience multiplies every time-out). The proof took 6 to
   9 s in release 1.0 and ran out once in a local CI run, so the row
-  `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. No own
-  check stands in yet; the record gives the reading that the register is
-  always written before it is read.
+  `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. The own
+  check `make reset-order` stands in: over the latency test's pages it sees
+  every read of the register come after a tree swap has written it (4,112
+  reads), a simulation and not a proof.
 - The timing models that `write_timing_model` writes keep one arc a pin, from
   the latest path, so each corner also has an early model
   (`flow/early_model.tcl`) for a chip's min analysis. The top's own flow and
