@@ -544,8 +544,9 @@ adds only the short trees below them:
 - The ECO stage matches the taps once more on the routed database's
   extraction, which found the tree's runs 23 to 45 ps faster by tap than the
   estimates that the earlier stages match on (run T14), and chooses each
-  lane's feed there by the size of the lane's clock buffer and of the delay
-  buffer ahead of it, against the limits below (run T16).
+  lane's feed there by the size and threshold flavour (LVT or SLVT) of the
+  lane's clock buffer and of the delay buffer ahead of it, against the
+  limits below (runs T16 and T17).
 - A tap that takes no register is removed.
 
 With the clock pin at the middle of the south edge, the farthest lane's pin

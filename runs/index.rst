@@ -335,6 +335,18 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um²
      - closure-taps-models
+   * - top
+     - T17
+     - trial: T15's routed database through the ECO stage that chooses the
+       lanes' feeds among LVT and SLVT sizes, the final stage, GDS and
+       sign-off (SIGNOFF PASS, --record)
+     - +42.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-release-1-1
 
 Records:
 
@@ -362,8 +374,10 @@ Records:
 - ``closure-taps-models.rst``: T14, the top's taps and lanes matched on
   extracted wires in the ECO stage, the early timing models, and release
   1.0 (R7 and T15), and T16, the lanes' feeds chosen by cell size.
+- ``closure-release-1-1.rst``: T17, the lanes' feeds chosen among LVT and
+  SLVT sizes.
 
-R2's to R4's, R6's, R7's, T6's to T9's and T15's figures in the table are sign-off's, T10's to
+R2's to R4's, R6's, R7's, T6's to T9's, T15's and T17's figures in the table are sign-off's, T10's to
 T14's, T16's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

@@ -15,16 +15,16 @@ cve_lane,timed_endpoints,20940
 cve_lane,wire_length_um,159460
 cve_top,bench_cycles,38002
 cve_top,bench_page_cycles,4531
-cve_top,cell_area_um2,2210.66
+cve_top,cell_area_um2,2210.78
 cve_top,core_area_um2,90999.1
 cve_top,die_area_um2,92394.5
 cve_top,excepted_endpoints,1046
 cve_top,exceptions,24
-cve_top,hold_slack_ns,0.006555
+cve_top,hold_slack_ns,0.006557
 cve_top,max_delays_ns,11.176
 cve_top,period_ns,1.176
-cve_top,power_mw,254.784
-cve_top,setup_slack_ns,0.0428
+cve_top,power_mw,254.794
+cve_top,setup_slack_ns,0.042436
 cve_top,synth_cells,9096
 cve_top,timed_endpoints,14665
 cve_top,wire_length_um,230913

@@ -93,10 +93,20 @@ set lane_tolerance 20.0
 # Clock tree targets): the lane within lane_tolerance of its facing
 # registers, and both within these insertion delays, in ps, below the clock
 # net that they share. The lane's buffer and the delay buffer nearest it may
-# take these sizes there.
+# take these sizes there, in LVT and in SLVT. In LVT alone the steps stood
+# 2 to 4 ps apart at SS, and lane 2's best choice was 6.9 ps early at SS and
+# 7.7 ps late at FF, 0.1 ps over the FF limit once routed (run T16): the
+# lanes may stand up to lane_tolerance early at SS, and the SLVT sizes give
+# the steps that reach there.
 set lane_insertion_limit {ss 350.0 ff 210.0}
-set lane_buffer_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set lane_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set lane_buffer_sizes {
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set lane_pad_sizes {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+}
 
 # TIMING REPAIR
 # The strips are mostly empty, so hold repair may add as many buffers as the
