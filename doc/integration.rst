@@ -69,8 +69,8 @@ clock and edge, both read in the session that wrote the model and, as
 and hold checks are the late model's. The chip reads the late model for max
 and the early model for min analysis (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``); timed through the late model alone, hold on the
-block's outputs is optimistic by up to 201.9 ps at SS on the top (run T15,
-release 1.0).
+block's outputs is optimistic by up to 202.9 ps at SS on the top (run T18,
+release 1.1).
 
 Every timing model rests on the typical-only views of the SRAM macros, so
 every figure through a macro is an estimate. The 10% derate that the flow puts
@@ -139,7 +139,7 @@ were read with the SDC's derates in place (views of run T13) put every
 output's earliest arrival early instead, by up to 78.0 ps at SS and 48.6 ps
 at FF on ``res_data[10]``; read without them, as now, every figure agreed.
 
-Results of the check in release 1.0 (runs R7 and T15, ``make
+Results of the check in release 1.1 (runs R8 and T18, ``make
 check-model`` in ``make signoff``), each figure the worst difference, model
 minus flat, with the number of ports:
 
@@ -153,16 +153,16 @@ minus flat, with the number of ports:
      - output earliest
    * - top, SS
      - +0.0 ps (275)
-     - -0.1 ps (275)
+     - +0.0 ps (275)
      - -0.6 ps (95)
      - -0.6 ps (95)
    * - top, TT
      - +0.0 ps
-     - +0.0 ps
+     - +0.1 ps
      - -0.6 ps
      - -0.6 ps
    * - top, FF
-     - +0.0 ps
+     - -0.1 ps
      - +0.0 ps
      - -0.5 ps
      - -0.6 ps
@@ -182,13 +182,13 @@ minus flat, with the number of ports:
      - -0.6 ps
      - -0.7 ps
 
-The early models moved the outputs' tables by up to 201.9, 149.4 and
-120.3 ps (top, SS, TT and FF) and 21.7, 15.2 and 11.7 ps (lane).
+The early models moved the outputs' tables by up to 202.9, 150.3 and
+121.3 ps (top, SS, TT and FF) and 21.7, 15.2 and 11.7 ps (lane).
 
 The top's own flow and sign-off time the lanes through their late models
 only, so they read the hold of the top's registers that capture the lanes'
 outputs up to 11.7 ps optimistic at FF (the lane's largest early shift at FF,
-run R7). The flat timing across the hierarchy is the check that
+run R8). The flat timing across the hierarchy is the check that
 counts there.
 
 Pins
@@ -559,8 +559,8 @@ Clock insertion delay
 
 The chip's tree balances against the delay from the ``clk`` pin to the
 block's registers. These are the mean arrivals that the views write, without
-an outside driver on the pin, from the extracted top of run T15 and lane of
-run R7 (release 1.0). They rest on the typical-only SRAM views and are
+an outside driver on the pin, from the extracted top of run T18 and lane of
+run R8 (release 1.1). They rest on the typical-only SRAM views and are
 estimates.
 
 .. list-table::
@@ -570,13 +570,13 @@ estimates.
      - ``cve_top`` registers
      - ``cve_lane`` registers, from the lane's own pin
    * - SS
-     - 356.1 ps
+     - 356.8 ps
      - 190.3 ps
    * - TT
-     - 266.0 ps
+     - 266.6 ps
      - 146.0 ps
    * - FF
-     - 215.1 ps
+     - 215.7 ps
      - 120.9 ps
 
 Every register of the block, lanes included, is clocked within the top's
@@ -612,8 +612,8 @@ rail at fifteen points on them under every pad.
    :header-rows: 1
 
    * - figure at TT
-     - lane (run R7, release 1.0)
-     - top (run T15, release 1.0)
+     - lane (run R8, release 1.1)
+     - top (run T18, release 1.1)
    * - power
      - 47.7 mW
      - 254.8 mW, each lane at its own 47.7 mW and each staging bank at 5 mW
@@ -657,7 +657,7 @@ for every flop.
      - 1,257, 1,257, 1,257, 1,256 in every lane
      - next to the lane: west edge, south edge under lanes 1 and 2, east edge
 
-The chain lengths are those of runs T15 and R7 (release 1.0), as the
+The chain lengths are those of runs T18 and R8 (release 1.1), as the
 stitching logs give them; the scan shift test passed through every chain of
 both levels in that release run. In functional mode the chain inputs keep half the
 period outside (588 ps) and the outputs a quarter (294 ps), so that no port
@@ -666,21 +666,18 @@ is left without a budget.
 What is not signed off
 ----------------------
 
-Release 1.0 (commit ``986c8ac``, runs R7 and T15) gives ``SIGNOFF PASS`` at
-both levels: the lane in the release run itself, and the top after
-``signoff run --record`` wrote T15's figures, which the release run had
-found moved from T11's. The project's own checks pass but one item of the
-clock check, which stays open in ``signoff/pending``:
+Release 1.1 (commit ``a63f294``, runs R8 and T18) gives ``SIGNOFF PASS`` at
+both levels in the release run itself, and ``signoff run --release`` passes
+at both levels. Every one of the project's own checks passes in that run,
+the clock check included: each lane stands 203.6 to 206.8 ps at FF below the
+buffer that it shares with the top registers facing it (the plan's limit is
+210 ps), and the flat timing across the hierarchy passes with setup
++23.0 ps at SS and hold +31.6 ps across the boundary at FF.
 
-- lanes 2 and 3 are clocked 214.0 and 212.6 ps at FF below the buffer that
-  they share with the top registers facing them, against the plan's own
-  210 ps. That limit stands for the hold margin of the paths between the
-  levels, and the flat timing of the same release, which times those paths
-  with both netlists and their parasitics, passes with hold +39.0 ps across
-  the boundary at FF and +13.4 ps over the whole design. The ECO stage
-  committed since chooses each lane's feed by cell size; on the release's
-  routed top (trial T16, not signed off) it left lane 2 at 210.1 ps and the
-  other lanes inside the limit.
+One sign-off check rests on a row of ``signoff/pending`` whose reason starts
+with ``tool:``: the lane's mutant score counts one mutant only when
+sign-off's equivalence proof ends within a fixed CPU limit, which a loaded
+machine can exceed. The project's own reset-order test stands in for it.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

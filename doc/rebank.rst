@@ -215,7 +215,9 @@ gives the same ``macro_area_um2 64477.4`` and core; the signed-off power of
 that release is 47.7 mW a lane and 254.8 mW for the top at TT (estimates,
 resting on the specification's macro power). Its latency tests gave the
 figures of the table below again: 4,086 matches on the RTL and 4,054 on
-R7's lane netlist, each at 5 cycles.
+R7's lane netlist, each at 5 cycles. Release 1.1 (commit ``a63f294``, runs
+R8 and T18) gave the same lane line for line, the same top outline, macro
+area and power, and the same latency figures.
 
 The rebanked power is the specification's 5 mW for each 256x64 and 3 mW for
 each 128x64, as the locked limits give them, times the counts. The

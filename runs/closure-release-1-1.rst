@@ -96,6 +96,68 @@ the release run's record check compares against the layout that the
 committed flow makes. The SLVT cells that T17 adds are five clock buffers
 of the lanes' feeds.
 
-The check's other figures moved little: the lanes now stand 11 to 14 ps
-early at SS, where the boundary paths into the lanes gain hold and those out
-of them lose setup, and the flat timing check of the release judges both.
+The lanes now stand 11 to 14 ps early at SS against their facing
+registers, where T15 had them up to 13 ps late at FF. Paths into the lanes
+lose setup by that, and paths out of them hold. ``make flat-timing`` on T17
+with release 1.0's lane (both netlists, sign-off's parasitics):
+
+.. code-block:: text
+
+   flat_timing: PASS across the boundary setup SS: worst slack 23.0 ps, lane_rst_n[2]$_DFF_P_/QN to u_lane0/u_decoder.u_literal_store.u_gate.u_cell/ENA
+   flat_timing: PASS whole design hold SS: worst slack 12.6 ps, cmp_tdata[63] to u_compressed_port.word_data[63]$_SDFF_PN0_/D
+   flat_timing: PASS across the boundary hold FF: worst slack 31.6 ps, u_lane2/cmp_credit$_SDFF_PN0_/QN to u_staging2.credit_return$_SDFF_PN0_/D
+   flat_timing: PASS whole design hold FF: worst slack 13.4 ps, u_source_port.beat_data[83]$_SDFF_PN0_/QN to u_source_bus.stage_data[83]$_SDFF_PN0_/D
+
+Against T15 (release 1.0), setup across the boundary at SS fell from +34.3
+to +23.0 ps (a lane's reset register into a lane's clock gate enable) and
+hold across the boundary at FF from +39.0 to +31.6 ps; the whole design's
+hold at FF is +13.4 ps in both.
+
+Release 1.1 (runs R8 and T18)
+-----------------------------
+
+``make signoff THREADS=8`` from a clean clone of commit ``a63f294`` (T17's
+flow and ``runs/signoff.csv``), with ``build/`` empty and an empty HOME, ran
+from 22:16:20 to 00:08:26 (1 h 52 min) and ended with status 0. A local
+CI run and T17's flat timing check shared the machine during its first
+half hour, while the lane was built; nothing else ran during its sign-off
+and function checks.
+
+- R8, the lane, equals R7 (release 1.0): the same final report, netlist and
+  timing views, byte for byte. T18, the top, was routed as T15 was, and its
+  ECO stage took the same lane feeds as T17's; its sign-off figures equal
+  T17's in every digit.
+- ``SIGNOFF PASS cve_lane: 29 passed`` (setup +68.8 ps SS, hold +12.4 ps FF,
+  clock-pin slew 45.2 ps TT, 47.7 mW, IR 0.232%, mutants 26 of 30 and 19 of
+  20, the proof that counts mutant 23 in 5.74 s of its 16 s).
+- ``SIGNOFF PASS cve_top: 30 passed``, its record check among them
+  (``record 17 of 17 items passed``): setup +42.4 ps SS, hold +13.4 ps FF in
+  the functional mode and +6.6 ps in scan shift, clock-pin slew 33.8 ps TT,
+  254.8 mW, IR VDD 1.86% and VSS 2.10%, mutants 29 of 30 and 17 of 20.
+- Scan shift: PASS at both levels (lane 4 chains, 5,027 flops; top 20
+  chains, 22,861 flops, lanes included).
+- Four-state reset PASS; match latency PASS on the RTL (4,086 matches) and
+  on the lane's netlist (4,054), worst 5 cycles against 6; reset order PASS
+  (4,112 reads of ``no_distance``, none before a tree swap); targets 11 of
+  11.
+- Clock check PASS, 0 missed at both levels (figures as T17's above): skew
+  48.2 ps SS and 36.0 ps FF at the top, 30.1 and 23.6 ps in the lane; every
+  lane 329.1 to 329.8 ps at SS and 203.6 to 206.8 ps at FF below the shared
+  root.
+- Flat timing PASS at SS and FF (figures as T17's above).
+- Model check PASS at both levels and SS, TT and FF, every figure within
+  0.7 ps of flat timing.
+- The top's views give an insertion delay of 356.8, 266.6 and 215.7 ps at
+  SS, TT and FF (release 1.0: 356.1, 266.0, 215.1 ps).
+
+``signoff run --release`` on the same build, each level with its own output
+folder, after the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cve_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The whole ``make signoff`` of the committed flow thus gives SIGNOFF PASS at
+both levels with every own check passing. What stays
+open is the tool's row for the lane's mutant proof (``runs/lane-mutants.rst``).

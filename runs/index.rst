@@ -347,6 +347,26 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-release-1-1
+   * - lane
+     - R8
+     - release 1.1: GDS, views, whole sign-off (equal to R7)
+     - +68.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 14,185 um², 56.5%
+     - closure-release-1-1
+   * - top
+     - T18
+     - release 1.1: GDS, views, whole sign-off (equal to T17)
+     - +42.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-release-1-1
 
 Records:
 
@@ -375,9 +395,9 @@ Records:
   extracted wires in the ECO stage, the early timing models, and release
   1.0 (R7 and T15), and T16, the lanes' feeds chosen by cell size.
 - ``closure-release-1-1.rst``: T17, the lanes' feeds chosen among LVT and
-  SLVT sizes.
+  SLVT sizes, and release 1.1 (R8 and T18).
 
-R2's to R4's, R6's, R7's, T6's to T9's, T15's and T17's figures in the table are sign-off's, T10's to
+R2's to R4's, R6's to R8's, T6's to T9's, T15's, T17's and T18's figures in the table are sign-off's, T10's to
 T14's, T16's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

@@ -199,3 +199,14 @@ where the trees are taken, given with ``--decoder``), it fails, as it must:
 
    RESET_ORDER cve_latency_tb.dut.u_lane0.u_decoder.reset_order_probe reads 6 early 6
    reset_order: FAIL cve_latency_tb.dut.u_lane0.u_decoder.reset_order_probe, ...: no read, or a read before any tree swap since reset
+
+The tool's row tried again (release 1.1's session)
+--------------------------------------------------
+
+The row was tried again with the same sign-off version (1.6d), by
+``signoff run signoff/cve_lane.toml --only mutants`` with its own output
+folder on a nearly idle machine: the mutant check passed (26 of 30, the same
+five survivors), and the proof that counts mutant 23 still runs under
+``prlimit --cpu=16`` at the configuration's patience of 12; it took 6.90 s
+this time. The limit is unchanged, so the row stays, and the check still
+depends on that proof ending within it.

@@ -12,17 +12,17 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
-**Release 1.0** is one `make signoff` from a clean clone of commit
-`986c8ac` (runs R7 and T15, 2 h 0 min on eight threads). The lane
-(`cve_lane`) gives SIGNOFF PASS in it, and the top (`cve_top`) gives
-SIGNOFF PASS once `signoff run --record` has written its moved figures
-(the release run itself failed only the record check); `signoff run
---release` then gave SIGNOFF PASS at both levels (`runs/closure-taps-models.rst`).
-**The block is not signed off in full:** of the project's own checks, one item
-of the clock check misses the plan's own limit, by 4.0 and 2.6 ps at FF on
-two lanes in the release (0.1 ps on one lane with the ECO step committed
-since, trial T16), and stays open in `signoff/pending`. Every other own
-check passes.
+**Release 1.1** is one `make signoff` from a clean clone of commit
+`a63f294` with `build/` empty (runs R8 and T18, 1 h 52 min on eight
+threads). It gives SIGNOFF PASS at the lane (`cve_lane`, 29 passed) and at
+the top (`cve_top`, 30 passed, its record check included), and every one of
+the project's own checks passes: scan shift through every chain, four-state
+reset, match latency on the RTL and on the lane's netlist, the lane
+decoder's reset order, the targets, the clock trees, flat timing at SS and
+FF and the timing models. `signoff run --release` then gave SIGNOFF PASS at
+both levels (`runs/closure-release-1-1.rst`). One sign-off check rests on a
+row of `signoff/pending` whose reason starts with `tool:` (the lane's mutant
+score, Known weaknesses below); nothing failed under it in this release.
 
 The RTL is frozen at commit `6794afe`. The outline is fixed at 99.09 x
 148.50 um for the lane and 436.48 x 211.68 um for the top (`doc/plan.rst`,
@@ -36,54 +36,50 @@ of the run table in `runs/`; the commit is the one that built the run.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | release 1.0 sign-off bench (R7), `986c8ac` | met |
-| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL (4,086 matches) and the lane's final netlist (4,054) | release 1.0 (R7), `986c8ac` | met |
-| lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R7, `986c8ac` | met |
-| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,907 | T15, `986c8ac` | met |
-| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,471 routed | R7, T15 | met |
-| lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R7 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup +42.8 ps SS, hold +6.6 ps FF | T15 sign-off | met |
-| lane utilization | 56% | 56.49% | R7, `make check-targets` | met |
-| outline | about 2:1, fixed at RTL freeze | lane 14,715 um², top 92,395 um² (2.062:1) | R7, T15 sign-off goals | met |
-| channels between lanes | at most 10 um | 9.97 um | T15, `make check-targets` | met |
-| SLVT share | at most 28% of cells | lane 0%, top 0.19%, block 0.02% | R7, T15, `make check-targets` | met |
-| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R7, T15, `make check-targets` | met |
-| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.8 mW, each lane at its own 47.7 mW | R7, T15 sign-off | met |
-| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R7, T15 sign-off | met |
-| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R7, T15 sign-off | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R7, `986c8ac` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, after `--record` wrote T15's figures (the release run itself failed only record, which held T11's) | T15, `986c8ac` | met |
-| top clock skew | at most 58.8 ps (plan) | 47.6 ps SS, 35.5 ps FF | T15, `make check-clock` | met |
-| lanes against the top registers facing them | within 20 ps (plan) | -2.0 to +13.4 ps at SS and FF | T15, `make check-clock` | met |
-| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 328.9 to 334.0 ps SS; 206.7 to 214.0 ps FF, lanes 2 and 3 over by 4.0 and 2.6 ps (T15); best 203.4 to 210.1 ps FF, lane 2 over by 0.1 ps (trial T16, the committed ECO stage) | T15, T16, `make check-clock` | open |
-| flat timing across the hierarchy | met at SS and FF | setup +34.3 ps SS, hold +13.4 ps FF (boundary hold +39.0 ps FF) | R7 with T15, `make flat-timing` | met |
-| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | release 1.0, `tests/scan/run.sh` | met |
-| four-state reset | outputs known after reset | pass, both domains alone and together | release 1.0, `make fourstate` | met |
-| timing models against flat timing | within 5 ps | within 0.7 ps at both levels and every corner, with the early models | release 1.0, `make check-model` | met |
+| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | release 1.1 sign-off bench (R8), `a63f294` | met |
+| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL (4,086 matches) and the lane's final netlist (4,054) | release 1.1 (R8), `a63f294` | met |
+| lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R8, `a63f294` | met |
+| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,907 | T18, `a63f294` | met |
+| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,471 routed | R8, T18 | met |
+| lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R8 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +42.4 ps SS, hold +6.6 ps FF (scan shift; +13.4 ps in the functional mode) | T18 sign-off | met |
+| lane utilization | 56% | 56.49% | R8, `make check-targets` | met |
+| outline | about 2:1, fixed at RTL freeze | lane 14,715 um², top 92,395 um² (2.062:1) | R8, T18 sign-off goals | met |
+| channels between lanes | at most 10 um | 9.97 um | T18, `make check-targets` | met |
+| SLVT share | at most 28% of cells | lane 0%, top 0.22%, block 0.02% | R8, T18, `make check-targets` | met |
+| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R8, T18, `make check-targets` | met |
+| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.8 mW, each lane at its own 47.7 mW | R8, T18 sign-off | met |
+| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R8, T18 sign-off | met |
+| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R8, T18 sign-off | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R8, `a63f294` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record included | T18, `a63f294` | met |
+| top clock skew | at most 58.8 ps (plan) | 48.2 ps SS, 36.0 ps FF | T18, `make check-clock` | met |
+| lanes against the top registers facing them | within 20 ps (plan) | -14.4 to -11.3 ps at SS, +2.7 to +5.7 ps at FF | T18, `make check-clock` | met |
+| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 329.1 to 329.8 ps SS, 203.6 to 206.8 ps FF (release 1.0: up to 214.0 ps FF) | T18, `make check-clock` | met |
+| flat timing across the hierarchy | met at SS and FF | setup +23.0 ps SS, hold +13.4 ps FF (boundary hold +31.6 ps FF) | R8 with T18, `make flat-timing` | met |
+| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | release 1.1, `tests/scan/run.sh` | met |
+| four-state reset | outputs known after reset | pass, both domains alone and together | release 1.1, `make fourstate` | met |
+| timing models against flat timing | within 5 ps | within 0.7 ps at both levels and every corner, with the early models | release 1.1, `make check-model` | met |
 
 ## What is closed and what is open
 
-Closed in this round: the top's register skew (the ECO stage now matches the
-top's taps and lanes again on the routed database's own extraction, where
-the estimates of the earlier stages had let the taps drift 44 ps apart), a
-tap that took no register and carried 24 delay buffers, the timing models'
-early outputs (each corner now has an early model beside the late one, and
-the model check passes at both levels), and the top's sign-off record.
+Closed in this round: the lanes' clock insertion at FF below the buffer that
+each lane shares with the top registers facing it. Release 1.0 had lanes 2
+and 3 at 214.0 and 212.6 ps against the plan's 210 ps, and trial T16, with
+the lanes' feeds chosen among LVT sizes, lane 2 at 210.1 ps. The steps
+between those sizes were too coarse to use the 20 ps by which a lane may
+stand early at SS; the ECO stage now offers each lane's clock buffer and
+delay buffer in SLVT as well, and release 1.1 has every lane at 203.6 to
+206.8 ps, 11 to 14 ps early at SS. Earlier in the closure: the top's
+register skew, the clock pin's place, the chain ports, the top's clock-pin
+slew, its power and IR, the ECO stage and the timing models
+(`runs/closure-clock-pins.rst`, `runs/closure-taps-models.rst`).
 
-Open: the plan's limit on the clock insertion below the buffer that a lane
-shares with the top registers facing it, at FF. In release 1.0 lanes 2 and 3
-stand 4.0 and 2.6 ps over 210 ps. The lanes' own tree is slower against the
-top's at FF than at SS, so a lane held within 20 ps of its facing registers
-at SS comes out about 9 ps later at FF. The ECO stage committed after the
-release chooses each lane's feed by the size of its clock buffer and of the
-delay buffer ahead of it; on release 1.0's routed top (trial T16, ECO and
-final stages only) it brought lanes 0, 1 and 3 inside the limit and lane 2
-to 210.1 ps, 0.1 ps over. After three attempts the item stays in
-`signoff/pending` with that figure and what would close it; the flat timing
-check, the proof that the limit stands for, passes with hold +39.0 ps
-across the boundary at FF. The run records in `runs/` give the causes and
-the attempts. The committed flow differs from release 1.0's only in that
-ECO step, which has not yet run in a whole `make signoff`.
+Open: the lane's mutant score rests on an equivalence proof that sign-off
+runs under a fixed CPU limit (Known weaknesses); the row stays in
+`signoff/pending` with a reason starting `tool:`, tried again with sign-off
+1.6d in this round, unchanged. No target of the specification or the plan
+is missed in release 1.1.
 
 ## Hand-off views
 
@@ -134,7 +130,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 `build/` holds every generated file and may be a link to a cache folder. CI
 takes about 15 to 25 minutes, most of it in the mutant runs of the two
-levels. `make signoff` took 2 h 0 min on eight threads for release 1.0.
+levels. `make signoff` took 1 h 52 min on eight threads for release 1.1.
 
 ## Known weaknesses
 
@@ -150,8 +146,8 @@ levels. `make signoff` took 2 h 0 min on eight threads for release 1.0.
   the lost reset of `u_decoder.no_distance`, counts only when sign-off's own
   equivalence proof ends within a fixed 16 s of CPU, which the
   configuration's patience does not raise (seen at 12 and at 30, where the
-  tool's help says patience multiplies every time-out). The proof took 6 to
-  9 s in release 1.0 and ran out once in a local CI run, so the row
+  tool's help says patience multiplies every time-out). The proof took 4 to
+  9 s in releases 1.0 and 1.1 and ran out once in a local CI run, so the row
   `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. The own
   check `make reset-order` stands in: over the latency test's pages it sees
   every read of the register come after a tree swap has written it (4,112
