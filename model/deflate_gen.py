@@ -1179,6 +1179,69 @@ def error_page(code, variant=0, seed=None):
     return Page(f"error_{code:02x}_{variant}", source, data, expected, offset)
 
 
+def window_mismatch_pages(seed):
+    return [page for page, _, _ in window_mismatch_plan(seed)]
+
+
+def window_mismatch_plan(seed):
+    """(page, match start, match length) for each page: data mismatches inside matches at each byte of an 8-byte compare window.
+
+    Each page holds one planted match of known start; its mismatches sit at
+    match byte 8 * window + byte. For each byte 0 to 7: one page with a long
+    distance and the mismatch in the match's third window, and one with a
+    distance below 8 and the mismatch in its first window, where the byte seven
+    of that window differs as well, so the first difference must be chosen.
+    Then mismatches in a match's last window (partial, full, and a three-byte
+    match), and in the window that reaches the page end, both for a match that
+    ends on byte 4,095 and for one that runs past it (a data mismatch ranks
+    ahead of 8'h82)."""
+    pages = []
+
+    def planted(number, start, length, distance, flips, name, end=PAGE_BYTES):
+        rng = random.Random(seed + number)
+        period = rng.randint(9, 40)
+        builder = PageBuilder()
+        builder.literals(literal_text(rng, period))
+        fill_with_matches(builder, period, end=start)
+        builder.match(length, distance)
+        if len(builder) < end:
+            fill_with_matches(builder, period, end=end)
+        source = bytearray(builder.output[:PAGE_BYTES])
+        for byte, mask in flips:
+            source[start + byte] ^= mask
+        offset = start + min(byte for byte, _ in flips)
+        page = Page(f"window_{name}_{seed + number}", bytes(source),
+                    encode_page([Block(builder.tokens)]).data, 0x81, offset)
+        return page, start, length
+
+    number = 0
+    for byte in range(8):
+        rng = random.Random(seed + 100 + byte)
+        start = 1024 + 8 * rng.randint(0, 200) + (3 * byte + 1) % 8
+        pages.append(planted(number, start, 40, rng.randint(8, start - 40), [(16 + byte, 0x20)],
+                             f"byte{byte}_long"))
+        number += 1
+    for byte in range(8):
+        rng = random.Random(seed + 200 + byte)
+        start = 1024 + 8 * rng.randint(0, 200) + (5 * byte + 2) % 8
+        flips = [(byte, 0x20)] + ([(7, 0x40)] if byte < 7 else [])
+        pages.append(planted(number, start, 24, 1 + byte % 7, flips, f"byte{byte}_short"))
+        number += 1
+    last_windows = [(43, 42, "last_partial"), (40, 39, "last_full"), (3, 2, "only_window")]
+    for length, byte, name in last_windows:
+        rng = random.Random(seed + 300 + length)
+        start = 2048 + rng.randint(0, 1000)
+        pages.append(planted(number, start, length, rng.randint(8, start - 8), [(byte, 0x20)], name))
+        number += 1
+    start = PAGE_BYTES - 45
+    pages.append(planted(number, start, 45, 300, [(44, 0x20)], "page_end_last_byte"))
+    number += 1
+    pages.append(planted(number, start, 50, 300, [(42, 0x20)], "past_end_byte2", end=start + 50))
+    number += 1
+    pages.append(planted(number, start, 50, 300, [(44, 0x20)], "past_end_byte4", end=start + 50))
+    return pages
+
+
 def distance_form_pages(seed):
     """The two legal distance forms with more than one distance length sent."""
     pages = [single_distance_page(seed, 4)]

@@ -1,6 +1,6 @@
 // Verify lane: inflates one compressed page and checks it against its source page.
 module cve_lane #(
-  parameter int MATCH_BYTES = 4
+  parameter int MATCH_BYTES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

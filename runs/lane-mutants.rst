@@ -210,3 +210,42 @@ five survivors), and the proof that counts mutant 23 still runs under
 ``prlimit --cpu=16`` at the configuration's patience of 12; it took 6.90 s
 this time. The limit is unchanged, so the row stays, and the check still
 depends on that proof ending within it.
+
+The 8-byte match width (release 1.2)
+------------------------------------
+
+With ``MATCH_BYTES`` at 8 we ran the lane's function checks of
+``signoff run`` (lock, design, bench, coverage and mutants, own output
+folder) on a quiet machine, after the errors set had gained 22 pages with a
+mismatch inside a match at each window byte 0 to 7 (once with a distance of
+8 or more in the match's third window, once with a distance below 8 in its
+first window, where byte 7 differs as well), in a match's last window
+(partial, full, and a three-byte match), and in the window that reaches the
+page end (a match ending on byte 4,095 and two running past it). Every new
+page gives 8'h81 at its planted offset in the model, and the errors run
+passed on them.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 212 s
+   86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The wider rotate changed the draw. Mutant 8 is now a bit of copy A's
+rotated capture (``capture_data[65]`` inverted), which the order run
+catches, and the old mutant 8 (copy A's window gate held open) is no longer
+drawn. The survivors are 1, 10, 16 and 108, with the same changes as above,
+all in the decoder, whose logic does not depend on the match width, so the
+arguments above hold as written. Mutant 23 is the fifth: its equivalence
+proof was a dprove run this time, under ``prlimit --cpu=20``, and it left
+an empty log, so the tool counted the mutant as a survivor. No new survivor
+appeared, so no test was added for one. With mutant 23 a survivor the lane
+still scores 26 of 30, one mutant above the bar.
+
+The tool row ``cve_lane:mutants:all`` stays in ``signoff/pending`` with its
+reason written for this draw. Sign-off notes that nothing fails under it,
+because the score passes without the proof; the row records that the proof
+sign-off relies on for mutant 23 still cannot end within its fixed limit, and
+that one more survivor would take the lane below the bar.

@@ -113,6 +113,9 @@ def errors():
         cases.add(gen.error_page(code, variant))
         good = gen.prose_page(300 + number) if number % 2 else gen.pattern_page(300 + number)
         cases.add(good)
+    # Added for the 8-byte match width; the pages above stay as they were.
+    for page in gen.window_mismatch_pages(1500):
+        cases.add(page)
     return cases
 
 

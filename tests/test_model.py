@@ -153,6 +153,27 @@ def test_quick_error_pages_give_every_lane_code():
     assert sorted(page.code for page in pages) == sorted(model.LANE_CODES)
 
 
+def test_window_mismatch_pages_cover_every_window_byte():
+    plan = gen.window_mismatch_plan(1500)
+    long_bytes, short_bytes, last_window, page_end = set(), set(), 0, 0
+    for page, start, length in plan:
+        assert model.verify_page(page.source, page.data) == (page.code, page.offset), page.name
+        assert page.code == 0x81 and start <= page.offset < start + length
+        byte = (page.offset - start) % 8
+        window = (page.offset - start) // 8
+        if "_long_" in page.name:
+            long_bytes.add(byte)
+        if "_short_" in page.name:
+            short_bytes.add(byte)
+            assert window == 0
+        if window == (length - 1) // 8:
+            last_window += 1
+        if start + length >= gen.PAGE_BYTES and start + 8 * window + 8 > gen.PAGE_BYTES:
+            page_end += 1
+    assert long_bytes == short_bytes == set(range(8))
+    assert last_window >= 3 and page_end >= 3
+
+
 @pytest.mark.parametrize("index", range(4))
 def test_distance_form_pages(index):
     page = gen.distance_form_pages(700)[index]
