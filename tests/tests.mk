@@ -1,9 +1,9 @@
 # TESTS
 # make ci is the test command of the README and of continuous integration.
 
-.PHONY: ci test-model latency latency-netlist fourstate reset-order function function-lane function-top
+.PHONY: ci test-model latency latency-netlist throughput throughput-netlist fourstate reset-order function function-lane function-top
 
-CI_STEPS := test-model latency reset-order fourstate function-lane function-top ci-flow
+CI_STEPS := test-model latency throughput reset-order fourstate function-lane function-top ci-flow
 
 test-model:
 	cd tests && python3 -m pytest -q -p no:cacheprovider test_model.py
@@ -16,6 +16,15 @@ LATENCY_NETLIST ?= build/cve_lane/final.v
 
 latency-netlist:
 	tests/latency/netlist.sh --netlist $(LATENCY_NETLIST)
+
+# Lane cycles per page, RTL at 4 and 8 bytes and the netlist at 8
+throughput:
+	tests/throughput/run.sh
+
+THROUGHPUT_NETLIST ?= build/cve_lane/final.v
+
+throughput-netlist:
+	tests/throughput/netlist.sh --netlist $(THROUGHPUT_NETLIST)
 
 fourstate:
 	tests/fourstate/run.sh
