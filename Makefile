@@ -237,7 +237,7 @@ signoff:
 	signoff run signoff/cve_top.toml --out build/signoff/cve_top || status=1; \
 	tests/scan/run.sh cve_lane || status=1; \
 	tests/scan/run.sh cve_top || status=1; \
-	for step in fourstate latency reset-order latency-netlist check-targets check-clock flat-timing check-model; do \
+	for step in fourstate latency reset-order latency-netlist throughput throughput-netlist check-floorplan check-targets check-clock flat-timing check-model; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -255,11 +255,17 @@ ci-flow: build/cve_lane/5_global_place.odb build/cve_top/1_synth.v
 	  || (grep check_flow build/cve_lane/check_flow.log; tail -n 5 build/cve_lane/check_flow.log; exit 1)
 	grep check_flow: build/cve_lane/check_flow.log
 	python3 flow/check_floorplan.py cve_lane build/cve_lane/5_global_place.odb --global-placement
+	python3 flow/check_floorplan.py cve_top --settings-only
 	signoff run signoff/cve_lane.toml --early build/cve_lane/5_global_place.odb --out build/signoff-early/cve_lane
 	signoff run signoff/cve_top.toml --early build/cve_top/1_synth.v --out build/signoff-early/cve_top
 
-check-floorplan: build/cve_lane/6_place.odb
-	python3 flow/check_floorplan.py cve_lane build/cve_lane/6_place.odb
+# Each level's placed database against the outline fixed at RTL freeze, and
+# the lane's utilization, macros, pins, grid and scan flops.
+check-floorplan: build/cve_lane/6_place.odb build/cve_top/6_place.odb
+	status=0; \
+	python3 flow/check_floorplan.py cve_lane build/cve_lane/6_place.odb || status=1; \
+	python3 flow/check_floorplan.py cve_top build/cve_top/6_place.odb || status=1; \
+	exit $$status
 
 include flow/views.mk
 include tests/tests.mk

@@ -36,7 +36,7 @@ def dump(db_path):
             scan_enable = inst.findITerm("SE")
             net = scan_enable.getNet() if scan_enable else None
             facts["flops"].append({"name": inst.getName(), "master": master.getName(),
-                                   "scan_enable": net.getName() if net else None})
+                                   "scan_enable": source_name(net)})
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for shape in bpin.getBoxes():
@@ -52,6 +52,24 @@ def dump(db_path):
                     layers.add(wire.getTechLayer().getName())
         facts["supplies"][net.getName()] = sorted(layers)
     print("FACTS " + json.dumps(facts))
+
+
+# Placement buffers the scan enable, so a flop's SE is traced back through
+# buffers to the port or net that drives them.
+def source_name(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return net.getName()
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1:
+            return net.getName()
+        net = inputs[0].getNet()
+    return net.getName() if net is not None else None
 
 
 # The odb module exists only inside OpenROAD's own Python, so this file runs
@@ -104,6 +122,37 @@ def read_routing(level):
     return routing
 
 
+def die_goal(level):
+    for name in (f"signoff/{level}.limits.toml", f"signoff/{level}.toml"):
+        path = Path(name)
+        if not path.is_file():
+            continue
+        for goal in tomllib.loads(path.read_text()).get("goal", []):
+            if goal.get("figure") == "die_area_um2":
+                return goal["min"], goal["max"]
+    sys.exit(f"check_floorplan: no die_area_um2 goal for {level}")
+
+
+def check_outline(level, get, die, core, failures, epsilon):
+    """The die (and the lane's core) must be the outline pinned in the settings,
+    and the pinned die must lie inside the locked die area goal."""
+    width, height = (float(value) for value in get("die_size").split())
+    low, high = die_goal(level)
+    if not low <= width * height <= high:
+        failures.append(f"pinned die {width} x {height} um is {width * height:.1f} um2, outside the goal {low} to {high}")
+    if die is not None:
+        size = (die[2] - die[0], die[3] - die[1])
+        if die[0] != 0 or die[1] != 0 or abs(size[0] - width) > epsilon or abs(size[1] - height) > epsilon:
+            failures.append(f"die {size[0]:.3f} x {size[1]:.3f} um at ({die[0]}, {die[1]}), "
+                            f"the outline fixed at RTL freeze is {width} x {height} um")
+    if core is not None and level == "cve_lane":
+        core_width, core_height = (float(value) for value in get("core_size").split())
+        size = (core[2] - core[0], core[3] - core[1])
+        if abs(size[0] - core_width) > epsilon or abs(size[1] - core_height) > epsilon:
+            failures.append(f"core {size[0]:.3f} x {size[1]:.3f} um, fixed at {core_width} x {core_height} um")
+    return width, height
+
+
 def layer_number(name):
     return int(name.lstrip("M"))
 
@@ -115,22 +164,38 @@ def overlaps(first, second):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
-    parser.add_argument("db")
+    parser.add_argument("db", nargs="?")
     parser.add_argument("--dump", action="store_true")
     parser.add_argument("--global-placement", action="store_true",
                         help="the database is not legalized yet: judge keep-outs by rows alone")
+    parser.add_argument("--settings-only", action="store_true",
+                        help="judge the pinned outline in the settings against the goal, without a database")
     args, _ = parser.parse_known_args()
     if args.dump:
         dump(args.db)
         return
-    if not Path(args.db).is_file():
+    epsilon = 1e-3
+    get, get_list = read_settings(args.level)
+    if args.settings_only:
+        failures = []
+        width, height = check_outline(args.level, get, None, None, failures, epsilon)
+        report(args.level, f"pinned die {width} x {height} um", ["no database was read"], failures)
+        return
+    if not args.db or not Path(args.db).is_file():
         sys.exit(f"check_floorplan: {args.db} is missing")
 
     facts = read_facts(args.level, args.db)
-    get, get_list = read_settings(args.level)
     failures = []
     notes = []
-    epsilon = 1e-3
+
+    # OUTLINE
+    width, height = check_outline(args.level, get, facts["die"], facts["core"], failures, epsilon)
+
+    # The top's own floorplan is judged by its outline only.
+    if args.level != "cve_lane":
+        notes.append("only the outline is judged at this level")
+        report(args.level, f"die {width} x {height} um", notes, failures)
+        return
 
     # UTILIZATION
     # Cells, taps and macros over the core, as sign-off counts it. Placement
@@ -252,8 +317,12 @@ def main():
     if not scan_flops:
         failures.append("no scan flop found")
 
-    print(f"check_floorplan: {args.level}: utilization {utilization:.1f}% placed, {routed:.1f}% grown, {len(macros)} macros, "
-          f"{len(signal_pins)} signal pins, {len(scan_flops)} scan flops")
+    report(args.level, f"die {width} x {height} um, utilization {utilization:.1f}% placed, {routed:.1f}% grown, "
+           f"{len(macros)} macros, {len(signal_pins)} signal pins, {len(scan_flops)} scan flops", notes, failures)
+
+
+def report(level, summary, notes, failures):
+    print(f"check_floorplan: {level}: {summary}")
     for note in notes:
         print(f"check_floorplan: note: {note}")
     for failure in failures:

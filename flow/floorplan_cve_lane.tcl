@@ -21,14 +21,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+lassign $die_size die_width die_height
+set grown [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% with the cells grown" \
+  $cell_area $macro_area $core_width $core_height $grown]
+if {$grown > 100.0 * $utilization + $utilization_tolerance} {
+  error [format "floorplan: the netlist would fill %.1f%% of the fixed core, above %.0f + %.0f points" \
+    $grown [expr {100.0 * $utilization}] $utilization_tolerance]
+}
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_margin_x [expr {($die_width - $core_width) / 2}]
+set core_margin_y [expr {($die_height - $core_height) / 2}]
+if {abs($core_margin_x - $core_margin) > 1e-3 || abs($core_margin_y - $core_margin) > 1e-3} {
+  error "floorplan: die $die_size and core $core_size leave no $core_margin um margin"
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

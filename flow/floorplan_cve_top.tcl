@@ -37,11 +37,17 @@ set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set lane_count [llength $lane_instances]
 
-set core_width [snap [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel + 2 * $side_margin}] $site_width]
-set core_height [snap [expr {$south_strip + $lane_height + $result_strip}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: lane %.2f x %.2f um, die %.2f x %.2f um" $lane_width $lane_height $die_width $die_height]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set row_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel + 2 * $side_margin}]
+set column_height [expr {$south_strip + $lane_height + $result_strip}]
+puts [format "floorplan: lane %.2f x %.2f um, lanes and strips %.2f x %.2f um, core %.2f x %.2f um" \
+  $lane_width $lane_height $row_width $column_height $core_width $core_height]
+if {$row_width > $core_width + 1e-3 || $column_height > $core_height + 1e-3} {
+  error [format "floorplan: lanes and strips of %.2f x %.2f um do not fit the fixed core of %.2f x %.2f um" \
+    $row_width $column_height $core_width $core_height]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

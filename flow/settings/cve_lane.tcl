@@ -8,17 +8,16 @@ set block_lefs {}
 set block_libs {}
 
 # FLOORPLAN
-# The core holds the routed lane's cells and the six macros at the
-# specification's 56%. Run R3 went from 3,979 um2 of scan netlist to 4,542 um2
-# routed, most of it hold buffers on the stitched scan inputs, so the scan
-# netlist's cell area is grown by 11% to size the core. The height over width
-# follows from the macro
-# columns: a table and two 42 um banks stacked, with logic above them and
-# between the columns.
+# The outline is fixed at RTL freeze and is pinned here. The core then held
+# the scan netlist's cells, grown by 11% for the clock tree and hold buffers
+# that run R3 added, with the six macros at the specification's 56%. The
+# floorplan stops if the netlist, grown the same way, would fill more than
+# 56 + 2 points of this core.
+set die_size {99.09 148.50}
+set core_size {96.93 146.34}
 set utilization 0.56
-set utilization_tolerance 3.0
+set utilization_tolerance 2.0
 set cell_growth 1.11
-set core_aspect 1.51
 set core_margin 1.08
 set macro_halo 2.0
 set macro_gap 1.08

@@ -15,11 +15,15 @@ set block_libs {
 # FLOORPLAN
 # Four lanes in a row over a south strip that holds the staging macros, the
 # input registers, dispatch and the source bus, under a result strip that
-# holds the order queue and the result registers. The outline follows from
-# the lane's abstract: four lanes, three channels and a side margin at each
-# end, by the strips and the lane's height. With the lane at 99.1 x 148.5 um,
-# margins of 4 um and a result strip of 48 rows give about 437 x 212 um, an
-# aspect of 2.06 inside the specification's band of 1.9 to 2.1.
+# holds the order queue and the result registers. The outline is fixed at RTL
+# freeze and pinned here. It was sized from the lane's abstract: four lanes,
+# three channels and a side margin at each end, by the strips and the lane's
+# height. With the lane at 99.09 x 148.50 um, margins of 4 um and a result
+# strip of 48 rows that gives 436.48 x 211.68 um, an aspect of 2.06 inside
+# the specification's band of 1.9 to 2.1. The width is held to the nanometre
+# (436.482 um) so that the core stays a whole number of sites. The floorplan
+# stops if the lanes and strips no longer fit.
+set die_size {436.482 211.68}
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_channel 9.99
 set side_margin 4.0
