@@ -187,8 +187,13 @@ each chain of hold cells to the pin that it serves:
 All but three are HB4xp67 delay cells, one on nearly every scan input of the
 top's own flops and one on each staging SRAM input. A stitched chain runs
 from one flop's QN straight into the next flop's SI, and the SRAMs' inputs
-need about 50 ps of hold at every corner. Both are the hold that scan shift
-and the macros need, at one cell a pin, so they were kept.
+need about 50 ps of hold at every corner, so the cells on the SRAM inputs
+were kept. Whether scan shift needs the cells on the stitches is an open
+question, not a measured need. No run measured the stitch slack without the
+flow's 20 ps hold margin, which the tree stage, the top's shift-mode stage
+and global routing each apply on top of the 8 ps uncertainty, and the scan
+flop's SI hold constraint is negative for a rising SI at FF. The cells were
+left in place in this release.
 
 ECO repeaters (trial on T11)
 ----------------------------

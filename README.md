@@ -160,6 +160,12 @@ levels. `make signoff` took 1 h 52 min on eight threads for release 1.1.
   optimistic at FF there (T13's lane views); the flat timing check is the one
   that counts across the boundary.
 - The four-state check sees the lanes only through the top's ports.
-- The top's hold repair places one delay cell on nearly every scan input and
-  on each staging SRAM input (about 2,700 cells); both are hold that scan
-  shift and the macros need (`runs/closure-clock-pins.rst`).
+- Hold repair places one delay cell on nearly every stitched scan input
+  (4,160 `HB4xp67` a lane, about 2,200 in the top's own logic) and on each
+  staging SRAM input. Whether scan shift needs the ones on the stitches is an
+  open question: no run has measured the stitch slack without the flow's
+  20 ps hold margin, which the tree stage, the top's shift-mode stage and
+  global routing each apply on top of the 8 ps uncertainty, and the scan
+  flop's SI hold constraint is negative for a rising SI at FF
+  (`runs/closure-clock-pins.rst`). A later change addresses it; release 1.2
+  does not.
