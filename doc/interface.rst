@@ -566,7 +566,7 @@ Lane partition
 --------------
 
 ``cve_lane`` verifies one page at a time. Its parameter ``MATCH_BYTES`` (4 or
-8, default 4) sets the bytes compared per cycle. Every input is registered
+8, default 8) sets the bytes compared per cycle. Every input is registered
 inside the lane and every output comes from a register. Every signal from the
 top to a lane passes the same number of registers, so the lane sees them in the
 order that the top sent them.

@@ -40,8 +40,8 @@ set lane_count [llength $lane_instances]
 lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set row_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel + 2 * $side_margin}]
-set column_height [expr {$south_strip + $lane_height + $result_strip}]
+set row_width [snap [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel + 2 * $side_margin}] $site_width]
+set column_height [snap [expr {$south_strip + $lane_height + $result_strip}] $row_height]
 puts [format "floorplan: lane %.2f x %.2f um, lanes and strips %.2f x %.2f um, core %.2f x %.2f um" \
   $lane_width $lane_height $row_width $column_height $core_width $core_height]
 if {$row_width > $core_width + 1e-3 || $column_height > $core_height + 1e-3} {
