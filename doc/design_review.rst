@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan, after the first layout pass, added R12 to R17. Each
+review of the plan, after the first layout pass, added R12 to R17, and the
+review of release 1.1 added R23 to R25 for the 8-byte match width (R18 to
+R22 belong to a later change to the scan stitching and are not listed). Each
 finding below comes with the case that fails, and the plan now carries its fix.
 The last two columns name the test or run that covers the finding and what
 it gives now. Open items are also listed in ``signoff/pending``.
@@ -206,3 +208,50 @@ it gives now. Open items are also listed in ``signoff/pending``.
      - Testbench run ``ring_reset``: 32 cut requests, to this node and
        beyond, checked on the ring and in every register.
      - already handled in the RTL; the specification was corrected
+   * - R23
+     - serious
+     - The lane floorplan derived its core from the netlist's cell area on
+       every run, and the top derived its die from the lane's abstract. About
+       100 um² more at 8 bytes gives a lane die near 14,920 um² and a top
+       near 93,400 um², and both outline goals fail hours into
+       ``make signoff``, since CI never looks at the die.
+     - The outline fixed at RTL freeze is pinned in the flow's settings. The
+       lane floorplan stops if the scan netlist, grown by the settings' 11%,
+       would fill more than 58% of the fixed core, and the top floorplan
+       stops if the lanes and strips do not fit its fixed core.
+       ``flow/check_floorplan.py`` fails on any other die at either level.
+     - Die area goals in sign-off at both levels. ``make check-floorplan`` on
+       each level's placed database (in ``make signoff``), and in CI the
+       lane's globally placed database and the top's pinned outline against
+       the goal. Each was seen to fail on a bad input (runs record of
+       release 1.2).
+     - fixed; outline goals pass at both levels in release 1.2 (R10, T20)
+   * - R24
+     - serious
+     - The lane's mutant score sits at the bar (26 of 30), and the wider
+       compare may draw new mutants. The vectors planted mismatches inside
+       matches at window bytes 4 and 2 only, so a mutant in the mask,
+       compare or select of bytes 1, 3 or 5 to 7 went unseen.
+     - The errors set gains 22 pages (none removed or changed): a mismatch
+       inside a match at each window byte 0 to 7 with a long and with a
+       short distance, in a match's last window, and in the window at the
+       page end.
+     - Sign-off's function checks at 8 bytes at both levels before the
+       flow: lane mutants 26 of 30 and 19 of 20 with no new survivor, top
+       30 of 30 and 17 of 20, coverage 100% of lines and branches, and the
+       errors run on the new pages. ``test_model.py`` checks that the pages
+       cover every window byte.
+     - passes at 8 bytes; hand-made checker mutants of window bytes 0, 1,
+       3, 5, 6 and 7 and of the select pass the old errors set and fail
+       the new one (``runs/window-byte-probe.rst``)
+   * - R25
+     - moderate
+     - The plan asked for the throughput test on the lane's netlist at 4 and
+       at 8 bytes, but the flow builds one lane netlist, so a 4-byte netlist
+       run cannot be made.
+     - 4 and 8 bytes are compared on the RTL, and 8 bytes is measured on the
+       lane's final netlist.
+     - ``make throughput`` (in CI) and ``make throughput-netlist`` (in
+       ``make signoff``).
+     - passes; a page of zeros takes 1,457 cycles at 4 bytes and 949 at 8
+       on the RTL, and 949 on the lane's netlist (R10)

@@ -69,8 +69,8 @@ clock and edge, both read in the session that wrote the model and, as
 and hold checks are the late model's. The chip reads the late model for max
 and the early model for min analysis (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``); timed through the late model alone, hold on the
-block's outputs is optimistic by up to 202.9 ps at SS on the top (run T18,
-release 1.1).
+block's outputs is optimistic by up to 172.8 ps at SS on the top (run T20,
+release 1.2).
 
 Every timing model rests on the typical-only views of the SRAM macros, so
 every figure through a macro is an estimate. The 10% derate that the flow puts
@@ -139,7 +139,7 @@ were read with the SDC's derates in place (views of run T13) put every
 output's earliest arrival early instead, by up to 78.0 ps at SS and 48.6 ps
 at FF on ``res_data[10]``; read without them, as now, every figure agreed.
 
-Results of the check in release 1.1 (runs R8 and T18, ``make
+Results of the check in release 1.2 (runs R10 and T20, ``make
 check-model`` in ``make signoff``), each figure the worst difference, model
 minus flat, with the number of ports:
 
@@ -155,40 +155,40 @@ minus flat, with the number of ports:
      - +0.0 ps (275)
      - +0.0 ps (275)
      - -0.6 ps (95)
-     - -0.6 ps (95)
+     - -0.5 ps (95)
    * - top, TT
      - +0.0 ps
-     - +0.1 ps
-     - -0.6 ps
+     - +0.0 ps
+     - -0.5 ps
      - -0.6 ps
    * - top, FF
-     - -0.1 ps
+     - +0.0 ps
      - +0.0 ps
      - -0.5 ps
      - -0.6 ps
    * - lane, SS
      - +0.0 ps (271)
-     - +0.1 ps (271)
-     - -0.7 ps (27)
-     - -0.6 ps (27)
+     - +0.0 ps (271)
+     - -0.4 ps (27)
+     - -0.4 ps (27)
    * - lane, TT
-     - -0.1 ps
      - +0.0 ps
-     - -0.6 ps
-     - -0.6 ps
+     - +0.0 ps
+     - -0.4 ps
+     - -0.4 ps
    * - lane, FF
      - +0.0 ps
      - +0.0 ps
-     - -0.6 ps
-     - -0.7 ps
+     - -0.4 ps
+     - -0.5 ps
 
-The early models moved the outputs' tables by up to 202.9, 150.3 and
-121.3 ps (top, SS, TT and FF) and 21.7, 15.2 and 11.7 ps (lane).
+The early models moved the outputs' tables by up to 172.8, 129.2 and
+104.9 ps (top, SS, TT and FF) and 21.0, 15.0 and 11.3 ps (lane).
 
 The top's own flow and sign-off time the lanes through their late models
 only, so they read the hold of the top's registers that capture the lanes'
-outputs up to 11.7 ps optimistic at FF (the lane's largest early shift at FF,
-run R8). The flat timing across the hierarchy is the check that
+outputs up to 11.3 ps optimistic at FF (the lane's largest early shift at FF,
+run R10). The flat timing across the hierarchy is the check that
 counts there.
 
 Pins
@@ -559,8 +559,8 @@ Clock insertion delay
 
 The chip's tree balances against the delay from the ``clk`` pin to the
 block's registers. These are the mean arrivals that the views write, without
-an outside driver on the pin, from the extracted top of run T18 and lane of
-run R8 (release 1.1). They rest on the typical-only SRAM views and are
+an outside driver on the pin, from the extracted top of run T20 and lane of
+run R10 (release 1.2). They rest on the typical-only SRAM views and are
 estimates.
 
 .. list-table::
@@ -570,14 +570,14 @@ estimates.
      - ``cve_top`` registers
      - ``cve_lane`` registers, from the lane's own pin
    * - SS
-     - 356.8 ps
-     - 190.3 ps
+     - 338.5 ps
+     - 188.4 ps
    * - TT
-     - 266.6 ps
-     - 146.0 ps
+     - 253.2 ps
+     - 144.2 ps
    * - FF
-     - 215.7 ps
-     - 120.9 ps
+     - 205.1 ps
+     - 119.3 ps
 
 Every register of the block, lanes included, is clocked within the top's
 skew of the top figure; the lanes are matched to the top registers facing
@@ -612,17 +612,17 @@ rail at fifteen points on them under every pad.
    :header-rows: 1
 
    * - figure at TT
-     - lane (run R8, release 1.1)
-     - top (run T18, release 1.1)
+     - lane (run R10, release 1.2)
+     - top (run T20, release 1.2)
    * - power
-     - 47.7 mW
-     - 254.8 mW, each lane at its own 47.7 mW and each staging bank at 5 mW
+     - 47.9 mW
+     - 255.5 mW, each lane at its own 47.9 mW and each staging bank at 5 mW
    * - worst static drop, VDD
-     - 0.232% (worst of both rails)
+     - 0.319%
      - 1.86%, at ``u_lane1``
    * - worst static drop, VSS
-     - 
-     - 2.10%, at ``u_staging0.u_even_bank.u_macro``
+     - 0.351%
+     - 2.11%, at ``u_staging0.u_even_bank.u_macro``
 
 These are estimates: the SRAMs' power is the specification's figure, and the
 activity comes from the testbench's workload run without cell delays.
@@ -654,10 +654,10 @@ for every flop.
      - west edge
    * - 4 to 7, 8 to 11, 12 to 15, 16 to 19 (lanes 0 to 3)
      - ``clk``
-     - 1,257, 1,257, 1,257, 1,256 in every lane
+     - 1,276 in every lane
      - next to the lane: west edge, south edge under lanes 1 and 2, east edge
 
-The chain lengths are those of runs T18 and R8 (release 1.1), as the
+The chain lengths are those of runs T20 and R10 (release 1.2), as the
 stitching logs give them; the scan shift test passed through every chain of
 both levels in that release run. In functional mode the chain inputs keep half the
 period outside (588 ps) and the outputs a quarter (294 ps), so that no port
@@ -666,18 +666,20 @@ is left without a budget.
 What is not signed off
 ----------------------
 
-Release 1.1 (commit ``a63f294``, runs R8 and T18) gives ``SIGNOFF PASS`` at
-both levels in the release run itself, and ``signoff run --release`` passes
-at both levels. Every one of the project's own checks passes in that run,
-the clock check included: each lane stands 203.6 to 206.8 ps at FF below the
-buffer that it shares with the top registers facing it (the plan's limit is
-210 ps), and the flat timing across the hierarchy passes with setup
-+23.0 ps at SS and hold +31.6 ps across the boundary at FF.
+Release 1.2 (commit ``0144b6d``, runs R10 and T20, ``MATCH_BYTES`` at 8)
+gives ``SIGNOFF PASS`` at both levels in the release run itself, and
+``signoff run --release`` passes at both levels. Every one of the project's
+own checks passes in that run, the clock check included: each lane stands
+191.9 to 196.7 ps at FF below the buffer that it shares with the top
+registers facing it (the plan's limit is 210 ps), and the flat timing
+across the hierarchy passes with setup +29.5 ps at SS and hold +36.4 ps
+across the boundary at FF.
 
 One sign-off check rests on a row of ``signoff/pending`` whose reason starts
-with ``tool:``: the lane's mutant score counts one mutant only when
-sign-off's equivalence proof ends within a fixed CPU limit, which a loaded
-machine can exceed. The project's own reset-order test stands in for it.
+with ``tool:``: the lane's mutant score is one mutant above the bar, and
+mutant 23 would count as equivalent only if sign-off's equivalence proof
+ended within a fixed CPU limit, which it did not in the 8-byte draw. The
+project's own reset-order test stands in for it.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

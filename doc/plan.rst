@@ -449,13 +449,21 @@ commit ``6794afe``, and the outline is fixed from then on:
      - four lanes, three 9.99 um channels, 4 um side margins, a 48.06 um south
        strip and a 12.96 um result strip
 
+The outline is pinned in the flow's settings, and the floorplans no longer
+derive it. The lane floorplan stops if the scan netlist's cells, grown by
+11%, and the macros would fill more than 58% of the fixed core. With
+``MATCH_BYTES`` at 8 the scan netlist holds 4,072 um² of cells, 56.8% of the
+core once grown, and the routed lane fills 57.3% (run R9).
+
 Planned size, corrected
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The first estimate of about 22,000 cells a lane, 16,000 for the top's own
-logic and 104,000 for the block was made before the RTL existed. With
-``MATCH_BYTES`` at 4 the measured figures replace it as the planned size.
-Nothing was padded or cut to move them.
+logic and 104,000 for the block was made before the RTL existed. The
+measured figures replace it as the planned size, with ``MATCH_BYTES`` at 8
+since release 1.2 (runs R9 and T19). At 4 bytes, up to release 1.1, the
+lane came to about 27,200 cells synthesized and 30,200 routed. Nothing was
+padded or cut to move them.
 
 .. list-table::
    :header-rows: 1
@@ -466,29 +474,29 @@ Nothing was padded or cut to move them.
      - routed
    * - lane
      - about 22,000
-     - about 27,200
-     - about 30,200
+     - about 28,100
+     - about 31,100
    * - top's own logic
      - about 16,000
      - about 9,100
-     - about 14,600
+     - about 14,000
    * - block, four lanes and the top
      - about 104,000
-     - about 118,000
-     - about 135,000
+     - about 121,500
+     - about 138,600
 
 - The lane's registers make up most of the difference. The estimate counted
   the code-length stores as small memories, but they are registers with
   their own write and read multiplexers: the literal/length store holds 286
   lengths of 4 bits (1,144 flops), and with the canonical sorters, the limit
   sets of the window loop (540 flops) and the compressed-word buffer, the
-  decoder holds about 3,900 of the lane's 5,027 flops.
+  decoder holds about 3,900 of the lane's 5,104 flops.
 - Routing adds about 3,000 cells a lane, nearly all of them hold delay cells
   on the stitched scan inputs (about 4,200 HB cells, partly offset by buffers
   that repair takes out).
 - The top's own logic synthesizes well under its estimate, because the
   staging buffers are macros and the source bus is only registered twice.
-  Routing adds about 5,500 cells, most of them hold buffers on the paths into
+  Routing adds about 4,900 cells, most of them hold buffers on the paths into
   the lanes' port registers and clock tree buffers.
 
 Clocking

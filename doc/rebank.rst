@@ -217,7 +217,12 @@ resting on the specification's macro power). Its latency tests gave the
 figures of the table below again: 4,086 matches on the RTL and 4,054 on
 R7's lane netlist, each at 5 cycles. Release 1.1 (commit ``a63f294``, runs
 R8 and T18) gave the same lane line for line, the same top outline, macro
-area and power, and the same latency figures.
+area and power, and the same latency figures. Release 1.2 (commit
+``0144b6d``, runs R10 and T20) sets ``MATCH_BYTES`` to 8. The macros, their
+area and the outline are unchanged, the signed-off power is 47.9 mW a lane
+and 255.5 mW for the top, and the latency tests give the same figures at 8
+bytes: 4,086 matches on the RTL (1,303, 1,565, 741 and 477 in lanes 0 to 3)
+and 4,054 on R10's lane netlist of 31,136 cells, each at 5 cycles.
 
 The rebanked power is the specification's 5 mW for each 256x64 and 3 mW for
 each 128x64, as the locked limits give them, times the counts. The
@@ -278,7 +283,7 @@ own models.
      - 5 cycles on every match
      - 6
    * - ``make latency-netlist``
-     - R6 lane ``final.v`` beside the RTL lane
+     - R6 lane ``final.v`` beside the RTL lane (R10's at 8 bytes the same)
      - 4,054
      - 5 cycles on every match, as the RTL lane on the same runs
      - 6
