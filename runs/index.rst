@@ -367,6 +367,48 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-release-1-1
+   * - lane
+     - R9
+     - 8-byte lane (``MATCH_BYTES`` 8) with the outline pinned: RTL to GDS,
+       views, sign-off with --record (SIGNOFF PASS)
+     - +84.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,185 um², 57.3%
+     - closure-release-1-2
+   * - top
+     - T19
+     - the top on R9's views, the ECO stage choosing the lanes' feeds again,
+       GDS, views, sign-off with --record (SIGNOFF PASS)
+     - +30.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-release-1-2
+   * - lane
+     - R10
+     - release 1.2: GDS, views, whole sign-off (equal to R9)
+     - +84.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,185 um², 57.3%
+     - closure-release-1-2
+   * - top
+     - T20
+     - release 1.2: GDS, views, whole sign-off (equal to T19)
+     - +30.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 92,395 um², 73.6%
+     - closure-release-1-2
 
 Records:
 
@@ -396,8 +438,14 @@ Records:
   1.0 (R7 and T15), and T16, the lanes' feeds chosen by cell size.
 - ``closure-release-1-1.rst``: T17, the lanes' feeds chosen among LVT and
   SLVT sizes, and release 1.1 (R8 and T18).
+- ``lane-match-bytes.rst``: the lane's size against ``MATCH_BYTES``, at 4
+  and 8 bytes.
+- ``window-byte-probe.rst``: hand-made checker mutants against the errors
+  set before and after its window-byte pages.
+- ``closure-release-1-2.rst``: the 8-byte lane with the outline pinned (R9
+  and T19), and release 1.2 (R10 and T20).
 
-R2's to R4's, R6's to R8's, T6's to T9's, T15's, T17's and T18's figures in the table are sign-off's, T10's to
+R2's to R4's, R6's to R10's, T6's to T9's, T15's and T17's to T20's figures in the table are sign-off's, T10's to
 T14's, T16's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

@@ -12,21 +12,51 @@ rebanked from the withdrawn 256x128 macro onto 256x64 macros: 32 SRAMs.
 
 ![cve_top, routed: SRAMs in blue, lanes outlined in yellow, logic in green, signal pins in red](doc/layout_cve_top.png)
 
-**Release 1.1** is one `make signoff` from a clean clone of commit
-`a63f294` with `build/` empty (runs R8 and T18, 1 h 52 min on eight
-threads). It gives SIGNOFF PASS at the lane (`cve_lane`, 29 passed) and at
-the top (`cve_top`, 30 passed, its record check included), and every one of
-the project's own checks passes: scan shift through every chain, four-state
-reset, match latency on the RTL and on the lane's netlist, the lane
-decoder's reset order, the targets, the clock trees, flat timing at SS and
-FF and the timing models. `signoff run --release` then gave SIGNOFF PASS at
-both levels (`runs/closure-release-1-1.rst`). One sign-off check rests on a
-row of `signoff/pending` whose reason starts with `tool:` (the lane's mutant
-score, Known weaknesses below); nothing failed under it in this release.
+**Release 1.2** is one `make signoff` from a clean clone of commit
+`0144b6d` with `build/` empty (runs R10 and T20, 1 h 55 min on eight
+threads), with the lane's `MATCH_BYTES` at 8, the match width that the
+requirements plan. It gives SIGNOFF PASS at the lane (`cve_lane`, 29
+passed) and at the top (`cve_top`, 30 passed, its record check included),
+and every one of the project's own checks passes: scan shift through every
+chain, four-state reset, match latency and match throughput on the RTL and
+on the lane's netlist, the lane decoder's reset order, the floorplan
+outline, the targets, the clock trees, flat timing at SS and FF and the
+timing models. `signoff run --release` then gave SIGNOFF PASS at both levels
+(`runs/closure-release-1-2.rst`). One sign-off check has a row in
+`signoff/pending` whose reason starts with `tool:` (the lane's mutant score,
+Known weaknesses below); nothing failed under it in this release.
 
-The RTL is frozen at commit `6794afe`. The outline is fixed at 99.09 x
-148.50 um for the lane and 436.48 x 211.68 um for the top (`doc/plan.rst`,
-Area and outline), and both stand as goals in the locked limits.
+Release 1.1 (`MATCH_BYTES` at 4) stays buildable from commit `a63f294`.
+
+The RTL was frozen at commit `6794afe`; release 1.2 changes only the lane's
+`MATCH_BYTES` default. The outline is fixed at 99.09 x 148.50 um for the
+lane and 436.48 x 211.68 um for the top (`doc/plan.rst`, Area and outline),
+pinned in the flow's settings, and both stand as goals in the locked limits.
+
+## Release 1.2 against release 1.1
+
+| figure | release 1.1 (R8, T18), 4 bytes | release 1.2 (R10, T20), 8 bytes |
+|---|---|---|
+| lane cells, synthesized (sign-off) and routed | 27,180 and 30,141 | 28,081 and 31,136 |
+| lane cell area, routed, and utilization | 4,437.9 um², 56.49% | 4,546.4 um², 57.29% |
+| top's own cells, routed | 13,907 | 14,041 |
+| block cells, routed | 134,471 | 138,585 |
+| lane setup SS, hold FF | +68.8 ps, +12.4 ps | +84.3 ps, +5.0 ps |
+| top setup SS, hold FF (scan shift; functional) | +42.4 ps, +6.6 ps (+13.4 ps) | +30.4 ps, +8.0 ps (+14.7 ps) |
+| flat timing: setup SS, hold FF | +23.0 ps, +13.4 ps | +29.5 ps, +5.0 ps |
+| power, lane and top | 47.7 mW, 254.8 mW | 47.9 mW, 255.5 mW |
+| IR drop, lane; top VDD and VSS | 0.232%; 1.86%, 2.10% | 0.351%; 1.86%, 2.11% |
+| clock-pin slew at TT, lane and top | 45.2 ps, 33.8 ps | 36.7 ps, 51.4 ps |
+| match throughput, page of zeros (lane cycles) | 1,457 | 949 |
+| match throughput, mixed set of 17 pages | 65,072 | 61,385 |
+| all-literal page (`page_cycles`) | 4,531 | 4,531 |
+| match latency, worst | 5 cycles | 5 cycles |
+
+The throughput figures are the lane's cycles at its ports from `make
+throughput` on the RTL. The lane's netlist gives the same cycles at 8 bytes
+in the release run, and release 1.1's netlist gave the same at 4 bytes when
+the test was written (`tests/throughput/netlist.sh --bytes 4`). The release
+1.1 column's sign-off figures are its record (`runs/closure-release-1-1.rst`).
 
 ## Targets and measured results
 
@@ -36,50 +66,48 @@ of the run table in `runs/`; the commit is the one that built the run.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | release 1.1 sign-off bench (R8), `a63f294` | met |
-| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL (4,086 matches) and the lane's final netlist (4,054) | release 1.1 (R8), `a63f294` | met |
-| lane cells, `MATCH_BYTES` 4 | about 27,200 synthesized, 30,200 routed (corrected plan) | 27,180 and 30,141 | R8, `a63f294` | met |
-| top's own cells | about 9,100 and 14,600 (corrected plan) | 9,096 and 13,907 | T18, `a63f294` | met |
-| block cells | about 135,000 (corrected plan; 104,000 first estimate) | 134,471 routed | R8, T18 | met |
-| lane timing at SS and FF | met at 1,176 ps | setup +68.8 ps SS, hold +12.4 ps FF | R8 sign-off | met |
-| top timing at SS and FF | met at 1,176 ps | setup +42.4 ps SS, hold +6.6 ps FF (scan shift; +13.4 ps in the functional mode) | T18 sign-off | met |
-| lane utilization | 56% | 56.49% | R8, `make check-targets` | met |
-| outline | about 2:1, fixed at RTL freeze | lane 14,715 um², top 92,395 um² (2.062:1) | R8, T18 sign-off goals | met |
-| channels between lanes | at most 10 um | 9.97 um | T18, `make check-targets` | met |
-| SLVT share | at most 28% of cells | lane 0%, top 0.22%, block 0.02% | R8, T18, `make check-targets` | met |
-| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R8, T18, `make check-targets` | met |
-| IR drop per rail | 0.5% lane, 2.5% top | lane 0.232%; top VDD 1.86%, VSS 2.10% at 254.8 mW, each lane at its own 47.7 mW | R8, T18 sign-off | met |
-| clock-pin slew at TT | at most 60 ps | lane 45.2 ps, top 33.8 ps | R8, T18 sign-off | met |
-| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 8 long nets of the top on extracted wires | R8, T18 sign-off | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R8, `a63f294` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record included | T18, `a63f294` | met |
-| top clock skew | at most 58.8 ps (plan) | 48.2 ps SS, 36.0 ps FF | T18, `make check-clock` | met |
-| lanes against the top registers facing them | within 20 ps (plan) | -14.4 to -11.3 ps at SS, +2.7 to +5.7 ps at FF | T18, `make check-clock` | met |
-| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 329.1 to 329.8 ps SS, 203.6 to 206.8 ps FF (release 1.0: up to 214.0 ps FF) | T18, `make check-clock` | met |
-| flat timing across the hierarchy | met at SS and FF | setup +23.0 ps SS, hold +13.4 ps FF (boundary hold +31.6 ps FF) | R8 with T18, `make flat-timing` | met |
-| scan shift through every chain | no wrong bit | lane 4 chains, 5,027 flops; top 20 chains, 22,861 flops | release 1.1, `tests/scan/run.sh` | met |
-| four-state reset | outputs known after reset | pass, both domains alone and together | release 1.1, `make fourstate` | met |
-| timing models against flat timing | within 5 ps | within 0.7 ps at both levels and every corner, with the early models | release 1.1, `make check-model` | met |
+| all-literal page, lane cycles, four lanes busy | under 5,000 | 4,531 (`FIGURE page_cycles`) | release 1.2 sign-off bench (R10), `0144b6d` | met |
+| match latency, distance to first compare | at most 6 cycles | 5 cycles on every match, RTL (4,086 matches) and the lane's final netlist (4,054) | release 1.2 (R10), `0144b6d` | met |
+| match check width | 8 bytes a cycle planned, 4 to 16 accepted | 8 bytes; a page of zeros in 949 lane cycles (1,457 at 4 bytes) | release 1.2 (R10), `make throughput` and `throughput-netlist` | met |
+| lane cells, `MATCH_BYTES` 8 | about 28,100 synthesized, 31,100 routed (corrected plan) | 28,081 and 31,136 | R10, `0144b6d` | met |
+| top's own cells | about 9,100 and 14,000 (corrected plan) | 9,096 and 14,041 | T20, `0144b6d` | met |
+| block cells | about 138,600 (corrected plan; 104,000 first estimate) | 138,585 routed | R10, T20 | met |
+| lane timing at SS and FF | met at 1,176 ps | setup +84.3 ps SS, hold +5.0 ps FF | R10 sign-off | met |
+| top timing at SS and FF | met at 1,176 ps | setup +30.4 ps SS, hold +8.0 ps FF (scan shift; +14.7 ps in the functional mode) | T20 sign-off | met |
+| lane utilization | 56% (plan: 56 ± 2 points) | 57.29% | R10, `make check-targets` | met |
+| outline | about 2:1, fixed at RTL freeze | lane 14,715 um², top 92,395 um² (2.062:1) | R10, T20 sign-off goals, `make check-floorplan` | met |
+| channels between lanes | at most 10 um | 9.97 um | T20, `make check-targets` | met |
+| SLVT share | at most 28% of cells | lane 0%, top 0.28%, block 0.03% | R10, T20, `make check-targets` | met |
+| layers | lanes M1-M6, top M7, M8-M9 power | as specified | R10, T20, `make check-targets` | met |
+| IR drop per rail | 0.5% lane, 2.5% top | lane 0.351%; top VDD 1.86%, VSS 2.11% at 255.5 mW, each lane at its own 47.9 mW | R10, T20 sign-off | met |
+| clock-pin slew at TT | at most 60 ps | lane 36.7 ps, top 51.4 ps | R10, T20 sign-off | met |
+| signal slew and capacitance | Liberty limits | pass at both levels; the ECO stage buffered 6 slow nets of the top on extracted wires | R10, T20 sign-off | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R10, `0144b6d` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, record included | T20, `0144b6d` | met |
+| top clock skew | at most 58.8 ps (plan) | 50.1 ps SS, 46.4 ps FF | T20, `make check-clock` | met |
+| lanes against the top registers facing them | within 20 ps (plan) | -7.0 to +4.1 ps at SS, +2.4 to +7.2 ps at FF | T20, `make check-clock` | met |
+| clock insertion below the shared buffer | at most 350 ps SS, 210 ps FF (plan, re-derived) | 305.5 to 310.6 ps SS, 191.9 to 196.7 ps FF | T20, `make check-clock` | met |
+| flat timing across the hierarchy | met at SS and FF | setup +29.5 ps SS, hold +5.0 ps FF (boundary hold +36.4 ps FF) | R10 with T20, `make flat-timing` | met |
+| scan shift through every chain | no wrong bit | lane 4 chains, 5,104 flops; top 20 chains, 23,169 flops | release 1.2, `tests/scan/run.sh` | met |
+| four-state reset | outputs known after reset | pass, both domains alone and together | release 1.2, `make fourstate` | met |
+| timing models against flat timing | within 5 ps | within 0.6 ps at both levels and every corner, with the early models | release 1.2, `make check-model` | met |
 
 ## What is closed and what is open
 
-Closed in this round: the lanes' clock insertion at FF below the buffer that
-each lane shares with the top registers facing it. Release 1.0 had lanes 2
-and 3 at 214.0 and 212.6 ps against the plan's 210 ps, and trial T16, with
-the lanes' feeds chosen among LVT sizes, lane 2 at 210.1 ps. The steps
-between those sizes were too coarse to use the 20 ps by which a lane may
-stand early at SS; the ECO stage now offers each lane's clock buffer and
-delay buffer in SLVT as well, and release 1.1 has every lane at 203.6 to
-206.8 ps, 11 to 14 ps early at SS. Earlier in the closure: the top's
-register skew, the clock pin's place, the chain ports, the top's clock-pin
-slew, its power and IR, the ECO stage and the timing models
-(`runs/closure-clock-pins.rst`, `runs/closure-taps-models.rst`).
+Closed in this round: the match width the requirements plan. The lane's
+`MATCH_BYTES` default is 8, and the function checks passed at both levels
+before any layout run, with 22 new error pages that plant a mismatch inside
+a match at each window byte (`runs/lane-mutants.rst`,
+`runs/window-byte-probe.rst`). The outline fixed at RTL freeze is pinned in
+the flow's settings, and the floorplans and `make check-floorplan` fail on
+any other. The lane's throughput is measured by its own test. Design review
+rows R23 to R25 (`doc/design_review.rst`) name the test or run for each.
 
-Open: the lane's mutant score rests on an equivalence proof that sign-off
-runs under a fixed CPU limit (Known weaknesses); the row stays in
-`signoff/pending` with a reason starting `tool:`, tried again with sign-off
-1.6d in this round, unchanged. No target of the specification or the plan
-is missed in release 1.1.
+Open: the lane's mutant score and the equivalence proof that sign-off runs
+for mutant 23 under a fixed CPU limit (Known weaknesses); the row stays in
+`signoff/pending` with a reason starting `tool:`, written again for the
+8-byte draw. No target of the specification or the plan is missed in
+release 1.2.
 
 ## Hand-off views
 
@@ -100,7 +128,7 @@ withdrawn 256x128 macro to 256x64 macros.
 | `doc/` | the plan (specification with floorplan and clocking), the interface, integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the two SRAM macros and of the clock-gate cell |
 | `model/` | Python reference model and the dynamic-Huffman page generator |
-| `tests/` | model tests, generated vectors (`tests/cases`), the match-latency test, the four-state reset check, the scan shift test, the lane decoder's reset order (`tests/reset_order`) |
+| `tests/` | model tests, generated vectors (`tests/cases`), the match-latency and lane throughput tests, the four-state reset check, the scan shift test, the lane decoder's reset order (`tests/reset_order`) |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, settings and pin orders |
@@ -117,11 +145,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make ci          # the test command: model tests, match latency, the lane
-                     # decoder's reset order, four-state reset check,
-                     # sign-off function checks at both levels,
-                     # lane flow to global placement with its checks and the
-                     # early sign-off runs
+    make ci          # the test command: model tests, match latency, lane
+                     # throughput at 4 and 8 bytes, the lane decoder's reset
+                     # order, four-state reset check, sign-off function
+                     # checks at both levels, lane flow to global placement
+                     # with its checks and the early sign-off runs
     make place-lane  # lane from RTL to placement; place-top likewise
     make gds         # both levels to GDS, the lane first
     make views       # the hand-off views of both levels
@@ -130,7 +158,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 `build/` holds every generated file and may be a link to a cache folder. CI
 takes about 15 to 25 minutes, most of it in the mutant runs of the two
-levels. `make signoff` took 1 h 52 min on eight threads for release 1.1.
+levels. `make signoff` took 1 h 55 min on eight threads for release 1.2.
 
 ## Known weaknesses
 
@@ -138,16 +166,17 @@ levels. `make signoff` took 1 h 52 min on eight threads for release 1.1.
   plan's size is corrected to the measured one (`doc/plan.rst`, Planned size,
   corrected); most of the difference is the lane decoder's registers and one
   hold delay cell on each stitched scan input.
-- The lane's mutant score sits exactly at the bar, 26 of 30 drawn mutants
-  and 19 of 20 in control logic. Its five survivors (1, 8, 10, 16 and 108)
-  change nothing that reaches the lane's ports under any inputs, because each
-  mutated value is read only in cycles or bits where it equals the real one,
-  so no test can catch them (run record Lane mutant survivors). Mutant 23,
-  the lost reset of `u_decoder.no_distance`, counts only when sign-off's own
-  equivalence proof ends within a fixed 16 s of CPU, which the
-  configuration's patience does not raise (seen at 12 and at 30, where the
-  tool's help says patience multiplies every time-out). The proof took 4 to
-  9 s in releases 1.0 and 1.1 and ran out once in a local CI run, so the row
+- The lane's mutant score is one mutant above the bar, 26 of 30 drawn
+  mutants and 19 of 20 in control logic at 8 bytes. Four survivors (1, 10,
+  16 and 108) change nothing that reaches the lane's ports under any inputs,
+  because each mutated value is read only in cycles or bits where it equals
+  the real one, so no test can catch them (run record Lane mutant
+  survivors). The fifth, mutant 23, the lost reset of
+  `u_decoder.no_distance`, would count as equivalent only if sign-off's own
+  equivalence proof ended within its fixed CPU limit (16 s for pdr, 20 s for
+  dprove), which the configuration's patience does not raise. In the 8-byte
+  draw its dprove proof ran out with an empty log, so it counts as a
+  survivor, and any further survivor would fail the check. The row
   `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. The own
   check `make reset-order` stands in: over the latency test's pages it sees
   every read of the register come after a tree swap has written it (4,112
@@ -157,11 +186,11 @@ levels. `make signoff` took 1 h 52 min on eight threads for release 1.1.
   (`flow/early_model.tcl`) for a chip's min analysis. The top's own flow and
   sign-off read the lanes through their late models only, which leaves the
   hold of the top's registers capturing the lanes' outputs up to 11.7 ps
-  optimistic at FF there (T13's lane views); the flat timing check is the one
-  that counts across the boundary.
+  optimistic at FF there (T13's lane views, 11.3 ps with R10's); the flat
+  timing check is the one that counts across the boundary.
 - The four-state check sees the lanes only through the top's ports.
 - Hold repair places one delay cell on nearly every stitched scan input
-  (4,160 `HB4xp67` a lane, about 2,200 in the top's own logic) and on each
+  (about 4,160 `HB4xp67` a lane, about 2,200 in the top's own logic) and on each
   staging SRAM input. Whether scan shift needs the ones on the stitches is an
   open question: no run has measured the stitch slack without the flow's
   20 ps hold margin, which the tree stage, the top's shift-mode stage and
