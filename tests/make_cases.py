@@ -167,6 +167,19 @@ def framing():
     cases.add_compressed(set_beats(padded_beats(page.data, 530), 515, 0x3F))
     cases.add(spare[6])
     cases.add(spare[7])
+
+    # Late abort on lane 2, added after the pages above
+    # Six all-literal pages hold lanes 0 to 3 and then 0 and 1, so the next page takes
+    # lane 2 with both streams at its first beat. Its bad tkeep on the last of 262 words
+    # reaches the lane a few cycles after the lane has reported the reserved BTYPE, and
+    # the lane must drop that abort, or the mismatch page behind it on lane 2 gets a false
+    # result. Lengths of 260 to 264 words land in that window, so 262 is kept.
+    for index in range(6):
+        cases.add(gen.workload_page(600 + index))
+    header_error = gen.error_page(0x11, 1)
+    cases.source += model.source_beats(header_error.source, cases.tag())
+    cases.add_compressed(set_beats(padded_beats(header_error.data, 262), -1, 0x05))
+    cases.add(gen.error_page(0x81, 0))
     return cases
 
 
