@@ -38,6 +38,9 @@ VIEWS_cve_top := $(LANE_VIEWS)
 
 SETTINGS = flow/settings/common.tcl flow/settings/$*.tcl flow/common.tcl $(PLATFORM)
 
+# Hold repair by class, from the clock tree on
+HOLD = flow/hold_classes.tcl
+
 .SECONDARY:
 .SECONDEXPANSION:
 FORCE:
@@ -109,7 +112,7 @@ CTS_SCRIPT_cve_lane := cts.tcl
 CTS_SCRIPT_cve_top := cts_top.tcl
 
 build/%/7_cts.inputs: build/%/6_place.odb $$(INSERTION_$$*) FORCE
-	@$(STAMP) $@ $< $(INSERTION_$*) flow/cts.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
+	@$(STAMP) $@ $< $(INSERTION_$*) flow/cts.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS) $(HOLD)
 
 build/%/7_cts.odb: build/%/7_cts.inputs
 	$(call openroad_stage,7_cts,$(CTS_SCRIPT_$*))
@@ -118,7 +121,7 @@ build/%/7_cts.odb: build/%/7_cts.inputs
 # The top's resets reach its registers straight from the ports in shift, so
 # its hold is repaired once more under the shift SDC, in a session of its own.
 build/%/7_shift.inputs: build/%/7_cts.odb FORCE
-	@$(STAMP) $@ $< flow/shift_hold.tcl constraints/$*.shift.sdc $(SETTINGS)
+	@$(STAMP) $@ $< flow/shift_hold.tcl constraints/$*.shift.sdc $(SETTINGS) $(HOLD)
 
 build/%/7_shift.odb: build/%/7_shift.inputs
 	$(call openroad_stage,7_shift,shift_hold.tcl)
@@ -136,7 +139,7 @@ ROUTE_FROM_cve_lane := 7_cts
 ROUTE_FROM_cve_top := 7_lanes
 
 build/%/8_global_route.inputs: build/%/$$(ROUTE_FROM_$$*).odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/clock.tcl constraints/$*.func.sdc $(SETTINGS) $(HOLD)
 
 build/%/8_global_route.odb: build/%/8_global_route.inputs
 	ROUTE_FROM=$(ROUTE_FROM_$*) $(call openroad_stage,8_global_route,global_route.tcl)
@@ -151,13 +154,15 @@ build/%/9_route.odb: build/%/9_route.inputs
 # ECO ON THE ROUTED DATABASE
 # The last setup, hold, slew and clock-pin slew misses on extracted wires are
 # repaired in place, and only the nets that the repair touched are routed
-# again. A clean database passes through unchanged.
+# again. Shift-mode hold is judged after it in a session of its own. A clean
+# database passes through unchanged.
 build/%/9_eco.inputs: build/%/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/clock.tcl flow/lanes.tcl flow/taps.tcl $(INSERTION_$*) constraints/$*.func.sdc $(SETTINGS)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_shift.tcl flow/clock.tcl flow/lanes.tcl flow/taps.tcl $(INSERTION_$*) constraints/$*.func.sdc constraints/$*.shift.sdc $(SETTINGS) $(HOLD)
 
 build/%/9_eco.odb: build/%/9_eco.inputs
 	$(call openroad_stage,9_extract,extract.tcl)
 	$(call openroad_stage,9_eco,eco.tcl)
+	$(call openroad_stage,9_shift,eco_shift.tcl)
 
 # FILL AND FINAL DATABASE
 build/%/final.inputs: build/%/9_eco.odb FORCE

@@ -23,7 +23,7 @@ TARGETS_FLAGS ?=
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_STA := sta -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-targets check-clock flat-timing check-model
+.PHONY: check-targets check-clock flat-timing check-model hold-classes
 
 # FLOORPLAN, VT AND LAYER TARGETS
 check-targets:
@@ -85,4 +85,28 @@ check-model:
 	      || tail -n 5 $(CHECK_OUT)/model_check_$${design}_$$corner.log; \
 	  done; \
 	done; \
+	exit $$status
+
+# HOLD BY CLASS
+# Hold slack of each endpoint class at each level alone and flat, on
+# sign-off's netlists and parasitics, and flat timing's loss per class.
+hold-classes:
+	mkdir -p $(CHECK_OUT)/hold
+	status=0; \
+	for corner in ss ff; do \
+	  case $$corner in ss) lane_spef=$(CHECK_LANE_SPEF_SS); top_spef=$(CHECK_TOP_SPEF_SS);; \
+	    ff) lane_spef=$(CHECK_LANE_SPEF_FF); top_spef=$(CHECK_TOP_SPEF_FF);; esac; \
+	  for level in cve_lane cve_top flat; do \
+	    for mode in func shift; do \
+	      [ $$level = flat ] && [ $$mode = shift ] && continue; \
+	      LEVEL=$$level CORNER=$$corner MODE=$$mode TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	        TOP_SPEF=$$top_spef LANE_SPEF=$$lane_spef LANE_VIEWS=$(CHECK_LANE_VIEWS) \
+	        REPORT=$(CHECK_OUT)/hold/$${level}_$${mode}_$$corner.txt \
+	        $(CHECK_STA) checks/hold_classes.tcl > $(CHECK_OUT)/hold/$${level}_$${mode}_$$corner.log 2>&1 || status=1; \
+	      grep '^hold_classes:.*sorted' $(CHECK_OUT)/hold/$${level}_$${mode}_$$corner.log \
+	        || tail -n 5 $(CHECK_OUT)/hold/$${level}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done; \
+	python3 checks/hold_table.py $(CHECK_OUT)/hold --out $(CHECK_OUT)/hold/table.txt || status=1; \
 	exit $$status

@@ -1,5 +1,6 @@
 source build/platform/platform.tcl
 source flow/settings/$::env(DESIGN).tcl
+source flow/hold_classes.tcl
 
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
@@ -80,11 +81,52 @@ proc read_built_stage {db} {
 # Hold repair may use the kit's delay cells, which the platform bars with the
 # other xp sizes. One delay cell stands in for two to four buffers on a scan
 # input.
-proc repair_hold {} {
-  global hold_margin hold_buffer_percent hold_cells place_dont_use
+#
+# The scan input's hold arc has no mode condition, so the functional session
+# times every stitch as well. The functional pass runs with the stitches
+# hidden by a false path that lives only in this session, then each stitch
+# class is repaired at its own margin with every other endpoint hidden. Clock
+# gates held by the scan enable pass no edge in the shift constraints, which
+# is why stitches are repaired here and not in a shift session.
+proc repair_hold {{name ""} {with_stitches 1}} {
+  global hold_margin stitch_hold_margin hold_buffer_percent hold_cells place_dont_use
+  set classes [hold_endpoint_classes]
+  set stitches [stitch_pins $classes]
   unset_dont_use [get_lib_cells $hold_cells]
+
+  # FUNCTIONAL PASS
+  if {[llength $stitches]} {
+    set_false_path -hold -to $stitches
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[llength $stitches]} {
+    unset_path_exceptions -hold -to $stitches
+  }
+
+  # STITCH PASSES
+  if {$with_stitches} {
+    dict for {class margin} $stitch_hold_margin {
+      if {$margin eq "none"} continue
+      set others {}
+      set pins {}
+      dict for {pin kind} $classes {
+        if {$kind eq $class} {
+          lappend pins $pin
+        } else {
+          lappend others $pin
+        }
+      }
+      if {![llength $pins]} continue
+      set hidden [concat [get_pins -quiet $others] [get_ports -quiet $others]]
+      set_false_path -hold -to $hidden
+      repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+      unset_path_exceptions -hold -to $hidden
+    }
+  }
   set_dont_use $place_dont_use
+  if {$name ne ""} {
+    report_hold_classes $name $classes
+  }
 }
 
 proc write_stage {name} {

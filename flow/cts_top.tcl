@@ -513,7 +513,8 @@ report_clock_tree 7_cts.pre_repair
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold
+report_hold_classes 7_cts.pre_repair [hold_endpoint_classes]
+repair_hold 7_cts
 global_connect
 
 # DETAILED PLACEMENT

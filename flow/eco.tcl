@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/clock.tcl
 source flow/lanes.tcl
 source flow/taps.tcl
+source flow/eco_route.tcl
 
 # The routed database is judged at SS, TT and FF on extracted wires, since
 # sign-off reads clock-pin slew at TT and slack at SS and FF.
@@ -13,9 +14,11 @@ set block [ord::get_db_block]
 
 # LIMITS
 # Each ECO limit keeps a few picoseconds for the difference between the
-# flow's extraction and sign-off's. Sign-off holds clock pins to 60 ps at TT.
+# flow's extraction and sign-off's. Stitches keep that gap and 2 ps for flat
+# timing. Sign-off holds clock pins to 60 ps at TT.
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_stitch_hold_margin {stitch_local 3 stitch_cross 3}
 set eco_clock_slew 56
 set eco_repeater BUFx4_ASAP7_75t_L
 set clock_upsizes {
@@ -100,10 +103,23 @@ proc report_state {name} {
 read_parasitics $out/9_route.spef
 set before [report_state before]
 
+report_hold_classes 9_route [set classes [hold_endpoint_classes]] {ss ff}
+
 # WHAT NEEDS AN ECO
+# Hold is judged by class, each against its own margin.
+set hold_short 0
+foreach scene {ss ff} {
+  if {[worst_hold $classes {chain_port sram lane_input functional} $scene] < $eco_hold_margin} {
+    set hold_short 1
+  }
+  dict for {class margin} $eco_stitch_hold_margin {
+    if {$margin ne "none" && [worst_hold $classes $class $scene] < $margin} {
+      set hold_short 1
+    }
+  }
+}
 set clock_pins [slow_clock_pins]
-set needs_eco [expr {[slack max ss] < $eco_setup_margin || [slack min ss] < $eco_hold_margin
-  || [slack min ff] < $eco_hold_margin || [slack max ff] < $eco_setup_margin
+set needs_eco [expr {[slack max ss] < $eco_setup_margin || $hold_short || [slack max ff] < $eco_setup_margin
   || [llength $clock_pins] > 0 || [sta::max_slew_violation_count] > 0
   || [sta::max_capacitance_violation_count] > 0}]
 
@@ -116,11 +132,7 @@ set ::eco_reroute_nets {}
 
 set after $before
 if {$needs_eco} {
-  # Cells as routed, so that only new and changed cells move afterwards
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
+  set placed [eco_placement]
   global_route -start_incremental
 
   # TAPS AND LANES
@@ -187,49 +199,11 @@ if {$needs_eco} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   set hold_margin $eco_hold_margin
+  set stitch_hold_margin $eco_stitch_hold_margin
   repair_hold
 
-  # Only new and changed cells are legalized.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      $inst setPlacementStatus [lindex [dict get $placed $name] 2]
-    }
-  }
-
-  # Nets whose cells changed or moved lose their wires and are routed again.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  # Nets that lost a delay buffer from the lanes' feeds (flow/taps.tcl)
-  foreach net $::eco_reroute_nets {
-    if {[$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
-  global_connect
-  detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
-  check_placement -verbose
+  # Feeds that lost a delay buffer to the tap matching are routed again too.
+  eco_route $placed $::eco_reroute_nets $out/9_eco.drc.rpt
 
   # The database is written before extraction, which drops the router's
   # patches.
@@ -239,11 +213,13 @@ if {$needs_eco} {
   write_spef $out/9_eco.spef
   read_parasitics $out/9_eco.spef
   set after [report_state after]
+  report_hold_classes 9_eco $classes {ss ff}
   if {$top_taps} {
     lappend after {*}[clock_report_extracted]
   }
 } else {
   write_db $out/9_eco.odb
+  file copy -force $out/9_route.spef $out/9_eco.spef
 }
 
 set handle [open $out/9_eco.txt w]

@@ -33,7 +33,8 @@ if {[info exists keep_repair_buffers] && $keep_repair_buffers} {
   lappend setup_options -skip_buffer_removal
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
-repair_hold
+set stitch_hold_margin $route_stitch_hold_margin
+repair_hold 8_global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/8_global_route.congestion.rpt

@@ -43,13 +43,19 @@ set cts_cluster_diameter 40
 set register_masters *DF*
 
 # TIMING REPAIR
-# SS and FF are repaired together. Hold keeps a margin for the few
-# picoseconds that flat timing and sign-off extraction take from it.
+# SS and FF are repaired together. Functional paths, SRAM inputs and chain
+# ports keep 20 ps of hold margin. A stitch's margin is the most that a
+# stitch near it lost from the tree to the routed extraction (7.0 ps in the
+# trial lane R11) plus 2 ps for flat timing.
 set setup_margin 10
 set hold_margin 20
+set stitch_hold_margin {stitch_local 9 stitch_cross 9}
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
+# From global routing to extraction a stitch near its margin lost at most
+# 4.5 ps in R11.
 set global_route_adjustment 0.25
+set route_stitch_hold_margin {stitch_local 7 stitch_cross 7}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
