@@ -10,14 +10,16 @@ set block_libs {}
 # FLOORPLAN
 # The outline is fixed at RTL freeze and is pinned here. The core then held
 # the scan netlist's cells, grown by 11% for the clock tree and hold buffers
-# that run R3 added, with the six macros at the specification's 56%. The
-# floorplan stops if the netlist, grown the same way, would fill more than
-# 56 + 2 points of this core.
+# that run R3 added, with the six macros at the specification's 56%. With
+# hold repaired by class, the routed cells of R12 came to 1.10 times the
+# globally placed ones (1.07 times the scan netlist's), so the floorplan
+# stops if the netlist grown by 10% would fill more than 56 + 2 points of
+# this core, and CI's check holds the placed cells grown by 10% to 56 +/- 2.
 set die_size {99.09 148.50}
 set core_size {96.93 146.34}
 set utilization 0.56
 set utilization_tolerance 2.0
-set cell_growth 1.11
+set cell_growth 1.10
 set core_margin 1.08
 set macro_halo 2.0
 set macro_gap 1.08
