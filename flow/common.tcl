@@ -84,10 +84,12 @@ proc read_built_stage {db} {
 #
 # The scan input's hold arc has no mode condition, so the functional session
 # times every stitch as well. The functional pass runs with the stitches
-# hidden by a false path that lives only in this session, then each stitch
-# class is repaired at its own margin with every other endpoint hidden. Clock
+# hidden by a false path that lives only in this session, then the stitch
+# pass repairs them at their own margin, below every other class's. Clock
 # gates held by the scan enable pass no edge in the shift constraints, which
-# is why stitches are repaired here and not in a shift session.
+# is why stitches are repaired here and not in a shift session. Only the
+# session's own exception is lifted: OpenSTA lifts every hold exception whose
+# endpoints meet the ones given, the constraints' own included.
 proc repair_hold {{name ""} {with_stitches 1}} {
   global hold_margin stitch_hold_margin hold_buffer_percent hold_cells place_dont_use
   set classes [hold_endpoint_classes]
@@ -103,25 +105,12 @@ proc repair_hold {{name ""} {with_stitches 1}} {
     unset_path_exceptions -hold -to $stitches
   }
 
-  # STITCH PASSES
-  if {$with_stitches} {
-    dict for {class margin} $stitch_hold_margin {
-      if {$margin eq "none"} continue
-      set others {}
-      set pins {}
-      dict for {pin kind} $classes {
-        if {$kind eq $class} {
-          lappend pins $pin
-        } else {
-          lappend others $pin
-        }
-      }
-      if {![llength $pins]} continue
-      set hidden [concat [get_pins -quiet $others] [get_ports -quiet $others]]
-      set_false_path -hold -to $hidden
-      repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
-      unset_path_exceptions -hold -to $hidden
+  # STITCH PASS
+  if {$with_stitches && $stitch_hold_margin ne "none" && [llength $stitches]} {
+    if {$stitch_hold_margin > $hold_margin} {
+      error "repair_hold: stitch margin $stitch_hold_margin ps above the functional $hold_margin ps"
     }
+    repair_timing -hold -hold_margin $stitch_hold_margin -max_buffer_percent $hold_buffer_percent
   }
   set_dont_use $place_dont_use
   if {$name ne ""} {

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # timing. Sign-off holds clock pins to 60 ps at TT.
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_stitch_hold_margin {stitch_local 3 stitch_cross 3}
+set eco_stitch_hold_margin 3
 set eco_clock_slew 56
 set eco_repeater BUFx4_ASAP7_75t_L
 set clock_upsizes {
@@ -112,10 +112,9 @@ foreach scene {ss ff} {
   if {[worst_hold $classes {chain_port sram lane_input functional} $scene] < $eco_hold_margin} {
     set hold_short 1
   }
-  dict for {class margin} $eco_stitch_hold_margin {
-    if {$margin ne "none" && [worst_hold $classes $class $scene] < $margin} {
-      set hold_short 1
-    }
+  if {$eco_stitch_hold_margin ne "none"
+      && [worst_hold $classes {stitch_local stitch_cross} $scene] < $eco_stitch_hold_margin} {
+    set hold_short 1
   }
 }
 set clock_pins [slow_clock_pins]

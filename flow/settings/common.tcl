@@ -49,7 +49,7 @@ set register_masters *DF*
 # trial lane R11) plus 2 ps for flat timing.
 set setup_margin 10
 set hold_margin 20
-set stitch_hold_margin {stitch_local 9 stitch_cross 9}
+set stitch_hold_margin 9
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -57,5 +57,5 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # From global routing to extraction a stitch near its margin lost at most
 # 4.5 ps in R11.
 set global_route_adjustment 0.25
-set route_stitch_hold_margin {stitch_local 7 stitch_cross 7}
+set route_stitch_hold_margin 7
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
