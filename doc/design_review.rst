@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan, after the first layout pass, added R12 to R17, and the
-review of release 1.1 added R23 to R25 for the 8-byte match width (R18 to
-R22 belong to a later change to the scan stitching and are not listed). Each
-finding below comes with the case that fails, and the plan now carries its fix.
+review of release 1.1 added R23 to R25 for the 8-byte match width. R18 to
+R22 and R26 to R30 belong to the recovery of the delay cells on the stitched
+scan inputs (release 1.3), and R26 and R27 refine the fixes of R19 and R20.
+Each finding below comes with the case that fails, and the plan now carries
+its fix.
 The last two columns name the test or run that covers the finding and what
 it gives now. Open items are also listed in ``signoff/pending``.
 
@@ -255,3 +257,102 @@ it gives now. Open items are also listed in ``signoff/pending``.
        ``make signoff``).
      - passes; a page of zeros takes 1,457 cycles at 4 bytes and 949 at 8
        on the RTL, and 949 on the lane's netlist (R10)
+   * - R18
+     - serious
+     - The recovery moves standard-cell area by several percent at both
+       levels, past the 2% that sign-off's record check allows against
+       ``runs/signoff.csv``, so a clean release run would fail ``record``.
+     - Sign off a layout of the committed flow with ``--record`` at each
+       level and commit the file before the release run.
+     - ``signoff run --record`` on R12 and T21, the committed flow's
+       layouts.
+     - record renewed from R12 and T21; the release run is still to come
+   * - R19
+     - serious
+     - One hold margin of 20 ps feeds the tree stage, the top's shift-mode
+       stage and global routing, so changing it in one stage lets the next
+       put a delay cell back on every stitch.
+     - Per-class margins in every stage that repairs hold, and hold cells
+       counted per stage.
+     - ``NAME.hold`` of each stage (cells by class), in
+       ``runs/hold-by-class.rst``.
+     - done; no stitch on a shared leaf net is repaired in any stage of R12
+       or T21
+   * - R20
+     - serious
+     - A margin equal to the drift alone leaves paths near 0 ps at sign-off
+       and negative in flat timing, and shift-mode hold had no repair after
+       routing.
+     - Margin is the measured drift plus flat timing's loss. A shift-mode
+       hold pass on extracted wires follows the ECO stage.
+     - Flat timing at FF, ``make hold-classes`` (flat loss by class) and
+       shift-mode hold in sign-off; ``flow/eco_shift.tcl``.
+     - see ``runs/hold-by-class.rst``
+   * - R21
+     - serious
+     - Ordering stitches by clock arrival ignores OCV on the non-common
+       branches, and a lock-up latch on a crossing from a later to an
+       earlier group gains nothing.
+     - Order by CRPR hold slack on the final tree, with a lock-up latch on
+       each crossing into a later-clocked group and between the top's taps.
+     - The measurement that decides whether a restitch is called for
+       (``runs/hold-by-class.rst``, Restitching).
+     - not done in this change; the stitches between leaf nets keep their
+       delay cells, with the measured slack that needs them
+   * - R22
+     - serious
+     - The outline is fixed at RTL freeze, and removing most of the hold
+       cells takes the lane below 54% of its core.
+     - Keep the outline and pins, and hold utilization within 56 +/- 2.
+     - ``make check-targets`` utilization and the outline goals in
+       sign-off.
+     - R12 routes at 55.73% in the released outline
+   * - R26
+     - serious
+     - The SI hold arc has no mode condition, so a functional pass at 20 ps
+       repairs every stitch, while a shift-mode pass leaves every stitch
+       into or out of a gated flop unrepaired, since the gates pass no edge
+       with the scan enable held at 1.
+     - Each functional session hides the stitches by a session-only false
+       path on their SI pins, repairs the rest, then repairs each stitch
+       class at its own margin. The top's shift stage keeps its pass with
+       the stitches hidden.
+     - Cells by class after each stage, hold in both modes at sign-off, and
+       no SDC that sign-off reads naming an SI pin.
+     - done (``flow/common.tcl``, ``repair_hold``)
+   * - R27
+     - serious
+     - One margin per class in every stage counts the drift twice in the ECO
+       stage, which times its own extraction.
+     - Before routing, drift plus flat loss; in the ECO stage, the gap
+       between the two extractions plus flat loss (5 ps for functional
+       paths).
+     - ECO stage's cell count and hold at FF in the run record.
+     - done; 9, 7 and 3 ps for stitches from R11's drift
+   * - R28
+     - moderate
+     - Giving every stitch the lane boundary's flat loss (the late models'
+       optimism, 11.3 ps at FF) puts a cell back on every stitch in that
+       band, though no stitch crosses the boundary.
+     - Flat loss is measured per class: lane stitches flat against the lane
+       alone, the top's stitches against the top alone, chain ports with
+       the boundary.
+     - ``make hold-classes`` (``checks/hold_classes.tcl``,
+       ``checks/hold_table.py``).
+     - see ``runs/hold-by-class.rst``
+   * - R29
+     - moderate
+     - A lock-up latch after a synchronizer's first stage, or a reordered
+       chain that ends on one, breaks the chain-end rule.
+     - A first stage's successor stays in its group with no latch, and no
+       chain ends on one.
+     - Sign-off crossings at the top.
+     - the stitch order is unchanged, so the rule holds as released
+   * - R30
+     - moderate
+     - The floorplan stop and CI's utilization check grew the placed cells
+       by 11%, which allowed for the stitch cells.
+     - Set the growth factor again from the trial run in the same change.
+     - CI's floorplan check against the routed utilization.
+     - 1.10 from R12 (55.7% predicted and routed); fails a placed lane with
+       one cell in eight removed

@@ -409,6 +409,26 @@ its typical-only view with a 10% derate, so all slacks here are estimates.
      - 0
      - 92,395 um², 73.6%
      - closure-release-1-2
+   * - lane
+     - R11
+     - trial with the stitches left unrepaired: routed extraction (flow)
+     - +93.8
+     - 0
+     - -26.4
+     - 0
+     - 
+     - 14,185 um², 55.0%
+     - hold-by-class
+   * - lane
+     - R12
+     - hold repaired by class: GDS, views, whole sign-off with --record
+     - +81.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 14,185 um², 55.7%
+     - hold-by-class
 
 Records:
 
@@ -444,8 +464,12 @@ Records:
   set before and after its window-byte pages.
 - ``closure-release-1-2.rst``: the 8-byte lane with the outline pinned (R9
   and T19), and release 1.2 (R10 and T20).
+- ``top-mutants.rst``: the top's control survivors 98, 102 and 104.
+- ``hold-by-class.rst``: hold by endpoint class on release 1.2's layouts
+  (built again), the trial lane with its stitches unrepaired (R11), and the
+  flow that repairs each class at its own margin (R12 and T21).
 
-R2's to R4's, R6's to R10's, T6's to T9's, T15's and T17's to T20's figures in the table are sign-off's, T10's to
+R2's to R4's, R6's to R10's, R12's, T6's to T9's, T15's and T17's to T21's figures in the table are sign-off's, R11's are the flow's on its routed extraction, T10's to
 T14's, T16's and R5's are the flow's after its ECO stage (T11's sign-off read +27.5 ps and
 +5.8 ps), the T13 trial's are the flow's after the tree, and T5's are the flow's
 extracted final report for the top. T5's setup figure counts the functional

@@ -133,7 +133,10 @@ no mutant passed, which shows that the switch works.
 The top's function checks were run once at the end
 (in a scratch folder) with the unchanged bench, and passed with mutants at
 29 of 30 and 17 of 20. Their survivors (26, 98, 102 and 104, all inside lane
-instances of the top's own draw) were not analysed here.
+instances of the top's own draw) were not analysed here. The top's control
+survivors of the 8-byte draw are answered in ``top-mutants.rst``: 102 is
+caught by new framing pages, and 98 and 104 cannot be reached from the
+top's ports.
 
 What is still open or was not checked:
 

@@ -28,6 +28,20 @@ Known weaknesses below); nothing failed under it in this release.
 
 Release 1.1 (`MATCH_BYTES` at 4) stays buildable from commit `a63f294`.
 
+**Release 1.3 is in progress.** It recovers the hold delay cells on the
+stitched scan inputs in the released outline and pins, with the RTL and the
+locked testbench unchanged. The flow now repairs hold by class
+(`runs/hold-by-class.rst`): a stitch whose two flops share a clock leaf net
+keeps 9.3 ps or more at FF on extraction with no cell at all, and only the
+stitches into a later-clocked leaf get cells. The lane built with the new
+flow (R12) has 2,007 hold cells against release 1.2's 4,181, routes at 55.73%
+(57.29% in release 1.2), and gives SIGNOFF PASS with hold +5.9 ps at FF.
+The top built on that lane (T21) has 2,175 hold cells of its own against
+3,310 and gives SIGNOFF PASS with setup +38.4 ps at SS and hold +3.4 ps at
+FF in both modes; the block comes to 128,759 routed cells (138,585). Flat
+timing took nothing from any stitch. The release run, one `make signoff` from a clean checkout, has
+not been made yet, so the figures below stay those of release 1.2.
+
 The RTL was frozen at commit `6794afe`; release 1.2 changes only the lane's
 `MATCH_BYTES` default. The outline is fixed at 99.09 x 148.50 um for the
 lane and 436.48 x 211.68 um for the top (`doc/plan.rst`, Area and outline),
@@ -102,6 +116,17 @@ a match at each window byte (`runs/lane-mutants.rst`,
 the flow's settings, and the floorplans and `make check-floorplan` fail on
 any other. The lane's throughput is measured by its own test. Design review
 rows R23 to R25 (`doc/design_review.rst`) name the test or run for each.
+
+Towards release 1.3: hold is repaired by class with the stitches' own
+margin, measured on release 1.2's layouts and a trial lane
+(`runs/hold-by-class.rst`); the floorplan's cell growth is set again from
+R12 (1.10); the top's control survivors are answered (102 caught by new
+framing pages, 98 and 104 unreachable from the top's ports,
+`runs/top-mutants.rst`; top mutants 30 of 30 and 18 of 20). Design review
+rows R18 to R22 and R26 to R30 name the test or run for each. Still to do:
+the release run and the move of the integration notes, the plan's routed
+size and the layout pictures to its figures; the restitch and the lower
+stitch margins that the measurement allows are not made.
 
 Open: the lane's mutant score and the equivalence proof that sign-off runs
 for mutant 23 under a fixed CPU limit (Known weaknesses); the row stays in
@@ -189,12 +214,10 @@ levels. `make signoff` took 1 h 55 min on eight threads for release 1.2.
   optimistic at FF there (T13's lane views, 11.3 ps with R10's); the flat
   timing check is the one that counts across the boundary.
 - The four-state check sees the lanes only through the top's ports.
-- Hold repair places one delay cell on nearly every stitched scan input
-  (about 4,160 `HB4xp67` a lane, about 2,200 in the top's own logic) and on each
-  staging SRAM input. Whether scan shift needs the ones on the stitches is an
-  open question: no run has measured the stitch slack without the flow's
-  20 ps hold margin, which the tree stage, the top's shift-mode stage and
-  global routing each apply on top of the 8 ps uncertainty, and the scan
-  flop's SI hold constraint is negative for a rising SI at FF
-  (`runs/closure-clock-pins.rst`). A later change addresses it; release 1.2
-  does not.
+- The stitches between clock leaf nets keep their delay cells (989 a lane
+  in R12, about 100 um²), since the capturing leaf is clocked up to 42 ps
+  after the launching one at FF and the crossings miss hold by up to 27 ps
+  at FF and 31 ps at SS without them (trial R11). Reordering the chains by
+  leaf group could remove most of them, at the price of a longer stitch at
+  each of the lane's 472 leaf nets and a new chain order. That restitch was
+  not made in this change (`runs/hold-by-class.rst`, Restitching).
