@@ -478,3 +478,20 @@ In scan shift, each level alone (same sessions): the lane's worst stitch
 holds 8.5 ps at FF and the top's 3.4 ps, no endpoint of any class below 0.
 ``checks/hold_table.py`` and ``flow/hold_drift.py`` stop on a missing file or
 an unparsed line, which was seen once on a hand-made folder.
+
+Own checks on R12 and T21
+-------------------------
+
+Every own check of ``make signoff`` ran on R12 and T21 with their sign-off
+outputs and passed: scan shift (lane 4 chains, 5,104 flops; top 20 chains,
+23,169 flops, in the released order), four-state reset, latency on the RTL
+and on R12's netlist (4,054 matches, worst 5 cycles), reset order (4,112
+reads), throughput on the RTL and on R12's netlist (cycle for cycle), the
+floorplan check at both levels (``flow/check_floorplan.py`` run by hand, as
+``make check-floorplan`` would have rebuilt the layouts under the later
+commits), the targets (11 of 11, lane utilization 55.73%, top SLVT 0.36%),
+the clock trees (0 missed; lanes -4.4 to +6.9 ps against the registers
+facing them), flat timing (setup +29.0 ps at SS, hold +3.4 ps at FF, across
+the boundary +43.5 ps at FF) and the timing models (within 0.6 ps). These
+are not a release run: the layouts were built in steps, and the flow was
+changed afterwards by the exception fix above.
