@@ -287,7 +287,9 @@ it gives now. Open items are also listed in ``signoff/pending``.
        hold pass on extracted wires follows the ECO stage.
      - Flat timing at FF, ``make hold-classes`` (flat loss by class) and
        shift-mode hold in sign-off; ``flow/eco_shift.tcl``.
-     - see ``runs/hold-by-class.rst``
+     - flat loss 0.0 ps for every stitch class; flat hold +3.4 ps at FF;
+       sign-off hold +3.4 ps at FF in both modes (T21); the shift-mode pass
+       found nothing short at either level
    * - R21
      - serious
      - Ordering stitches by clock arrival ignores OCV on the non-common
@@ -319,7 +321,8 @@ it gives now. Open items are also listed in ``signoff/pending``.
        the stitches hidden.
      - Cells by class after each stage, hold in both modes at sign-off, and
        no SDC that sign-off reads naming an SI pin.
-     - done (``flow/common.tcl``, ``repair_hold``)
+     - done (``flow/common.tcl``, ``repair_hold``); hold at FF +5.9 ps
+       (R12) and +3.4 ps (T21) in both modes at sign-off
    * - R27
      - serious
      - One margin per class in every stage counts the drift twice in the ECO
@@ -339,7 +342,8 @@ it gives now. Open items are also listed in ``signoff/pending``.
        the boundary.
      - ``make hold-classes`` (``checks/hold_classes.tcl``,
        ``checks/hold_table.py``).
-     - see ``runs/hold-by-class.rst``
+     - 0.0 ps for stitches, chain ports and SRAM inputs at both levels,
+       9.3 ps for functional paths at the boundary (R12 with T21)
    * - R29
      - moderate
      - A lock-up latch after a synchronizer's first stage, or a reordered
