@@ -675,11 +675,11 @@ registers facing it (the plan's limit is 210 ps), and the flat timing
 across the hierarchy passes with setup +29.5 ps at SS and hold +36.4 ps
 across the boundary at FF.
 
-One sign-off check rests on a row of ``signoff/pending`` whose reason starts
-with ``tool:``: the lane's mutant score is one mutant above the bar, and
-mutant 23 would count as equivalent only if sign-off's equivalence proof
-ended within a fixed CPU limit, which it did not in the 8-byte draw. The
-project's own reset-order test stands in for it.
+The lane's mutant score is one mutant above its bar (26 of 30, and 19 of 20
+in control logic). Mutant 23 counts as a survivor because sign-off's
+equivalence proof for it does not end within its fixed CPU limit; the
+project's own reset-order test shows, over its pages, why the lost reset
+reaches no port.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

@@ -22,9 +22,7 @@ chain, four-state reset, match latency and match throughput on the RTL and
 on the lane's netlist, the lane decoder's reset order, the floorplan
 outline, the targets, the clock trees, flat timing at SS and FF and the
 timing models. `signoff run --release` then gave SIGNOFF PASS at both levels
-(`runs/closure-release-1-2.rst`). One sign-off check has a row in
-`signoff/pending` whose reason starts with `tool:` (the lane's mutant score,
-Known weaknesses below); nothing failed under it in this release.
+(`runs/closure-release-1-2.rst`). `signoff/pending` holds no row.
 
 Release 1.1 (`MATCH_BYTES` at 4) stays buildable from commit `a63f294`.
 
@@ -128,11 +126,7 @@ the release run and the move of the integration notes, the plan's routed
 size and the layout pictures to its figures; the restitch and the lower
 stitch margins that the measurement allows are not made.
 
-Open: the lane's mutant score and the equivalence proof that sign-off runs
-for mutant 23 under a fixed CPU limit (Known weaknesses); the row stays in
-`signoff/pending` with a reason starting `tool:`, written again for the
-8-byte draw. No target of the specification or the plan is missed in
-release 1.2.
+No target of the specification or the plan is missed in release 1.2.
 
 ## Hand-off views
 
@@ -191,21 +185,19 @@ levels. `make signoff` took 1 h 55 min on eight threads for release 1.2.
   plan's size is corrected to the measured one (`doc/plan.rst`, Planned size,
   corrected); most of the difference is the lane decoder's registers and one
   hold delay cell on each stitched scan input.
-- The lane's mutant score is one mutant above the bar, 26 of 30 drawn
-  mutants and 19 of 20 in control logic at 8 bytes. Four survivors (1, 10,
-  16 and 108) change nothing that reaches the lane's ports under any inputs,
-  because each mutated value is read only in cycles or bits where it equals
-  the real one, so no test can catch them (run record Lane mutant
-  survivors). The fifth, mutant 23, the lost reset of
-  `u_decoder.no_distance`, would count as equivalent only if sign-off's own
-  equivalence proof ended within its fixed CPU limit (16 s for pdr, 20 s for
-  dprove), which the configuration's patience does not raise. In the 8-byte
-  draw its dprove proof ran out with an empty log, so it counts as a
-  survivor, and any further survivor would fail the check. The row
-  `cve_lane:mutants:all` in `signoff/pending` starts with `tool:`. The own
-  check `make reset-order` stands in: over the latency test's pages it sees
-  every read of the register come after a tree swap has written it (4,112
-  reads), a simulation and not a proof.
+- The lane's mutant score is one mutant above the bar: 26 of 30 drawn
+  mutants (86.7%, at least 85%) and 19 of 20 in control logic (95%, at
+  least 70%) at 8 bytes, and one more survivor fails the check. Four
+  survivors (1, 10, 16 and 108) change nothing that reaches the lane's ports
+  under any inputs, because each mutated value is read only in cycles or
+  bits where it equals the real one, so no test can catch them (run record
+  Lane mutant survivors). The fifth, mutant 23, the lost reset of
+  `u_decoder.no_distance`, counts as a survivor because sign-off's
+  equivalence proof for it runs out of its fixed CPU limit (16 s for pdr,
+  20 s for dprove). The own check `make reset-order` shows why its reset
+  value reaches no port: over the latency test's pages every read of the
+  register comes after a tree swap has written it (4,112 reads), a
+  simulation and not a proof.
 - The timing models that `write_timing_model` writes keep one arc a pin, from
   the latest path, so each corner also has an early model
   (`flow/early_model.tcl`) for a chip's min analysis. The top's own flow and
