@@ -591,7 +591,7 @@ The node answers to ``NODE_ID``, a parameter of ``cve_top`` (default
 ``8'h20``). A netlist is built for one node number; set the parameter before
 synthesis if the ring needs another. ``CONTROL`` comes out of reset with the
 engine and all four lanes enabled, so the block verifies pages without any
-ring access.
+ring access, as long as ``ring_clk`` runs.
 
 Power
 -----

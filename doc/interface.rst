@@ -33,8 +33,9 @@ Clocks and resets
 
 Each reset passes a two-stage synchronizer in its own domain. Assertion acts at
 once, release is seen two clock edges after ``rst_n`` (or ``ring_rst_n``)
-rises. The reset must be held low for at least four edges of its clock. All
-other registers have a synchronous reset.
+rises. Inputs sampled at those two edges are ignored, and the logic acts on
+inputs from the third edge. The reset must be held low for at least four edges
+of its clock. All other registers have a synchronous reset.
 
 Every port is sampled and driven on the rising edge of its clock. Inputs need
 only meet setup and hold; every output comes straight from a register, except
@@ -105,7 +106,8 @@ beat ``cmp_tkeep`` is a contiguous run of ones from bit 0 (``8'h01`` to
 as RFC 1951 section 3.1.1 says.
 
 The *n*-th compressed page belongs to the *n*-th source page. The two streams
-are independent: either may run ahead of the other by several pages.
+are independent: either may run ahead of the other by up to one page for each
+enabled lane.
 
 Results
 -------
@@ -282,6 +284,7 @@ Decoding rules that fix the code:
   checked after all HLIT + HDIST lengths are read, in the order ``8'h23``,
   ``8'h24``, ``8'h43``, ``8'h25``, ``8'h26``.
 - A page may hold several dynamic blocks; only the last has BFINAL set.
+- Length code 284 with extra bits 31 is length 258.
 - At the final end-of-block code the output length is checked first
   (``8'h83``), then the rest of its byte (``8'h71``), then the bytes after it
   (``8'h72``).
@@ -310,9 +313,10 @@ page, so the pairing of the two streams is kept: a lost ``src_tlast`` costs two
 pages, and an early or a late one costs one.
 
 Page *k* of a run, for *k* of 1 or more, exists only once its 256th beat
-arrives. It takes its queue entry and compressed page then, and counts in
-``PAGES_IN`` then. Until that beat its earlier beats are taken and dropped,
-and ``src_tready`` stays high for them.
+arrives. It counts in ``PAGES_IN`` then. Its lane, queue entry and compressed
+page are those of the next dispatched page, as for any page. Until that beat
+its earlier beats are taken and dropped, and ``src_tready`` stays high for
+them.
 
 A compressed page ends at its ``cmp_tlast``. Beats after the 512th of a page
 are taken and dropped, and the page fails with ``8'h93``. A page whose
@@ -329,9 +333,11 @@ Dispatch and flow control
 
 Pages are dispatched in page order. Each page goes to the lowest-numbered lane
 that is free and enabled in the core's copy of ``CONTROL``, and takes an entry
-of the eight-entry order queue. A lane is free once its previous page has
-reported to its queue entry, both streams have passed the end of that page, and
-an abort sent for that page has reached the lane.
+of the eight-entry order queue. The word waiting at the result port holds no
+entry, so with ``res_ready`` low the block takes nine pages. A lane is free
+once its previous page has reported to its queue entry, both streams have
+passed the end of that page, and an abort sent for that page has reached the
+lane.
 Dispatch waits while the engine is disabled, no enabled lane is free, or the
 queue is full. A page may be dispatched before its first beat arrives.
 
@@ -341,12 +347,12 @@ Otherwise both are high, so a stream whose page is dispatched never waits on
 the lane's progress. The top holds a whole compressed page per lane, and a lane
 holds its whole source page.
 
-A lane verifies an all-literal page in fewer than 5,000 cycles, from the cycle
-its page is dispatched to the cycle its result reaches the queue, when both
-streams deliver the page as fast as the ports allow. With all four lanes busy on
-a sustained stream of such pages, one result word leaves every 1,250 cycles or
-less on average; the testbench reports four times the mean interval between
-result words as ``FIGURE page_cycles``.
+A lane verifies an all-literal page of one dynamic block in fewer than 5,000
+cycles, from the cycle its page is dispatched to the cycle its result reaches
+the queue, when both streams deliver the page as fast as the ports allow.
+With all four lanes busy on a sustained stream of such pages, one result word
+leaves every 1,250 cycles or less on average; the testbench reports four times
+the mean interval between result words as ``FIGURE page_cycles``.
 
 Register ring
 -------------
@@ -456,28 +462,32 @@ are forwarded unchanged.
      - ``LAST_FAILURE``
      - read
      - 0
-     - bits 15:0 tag and bits 23:16 code of the last failed result sent
+     - bits 15:0 tag and bits 23:16 code of the last failed result sent,
+       other bits read 0
    * - ``8'h08`` to ``8'h0b``
      - ``LANE_PAGES0`` to ``LANE_PAGES3``
      - read
      - 0
-     - result words sent for pages verified by lanes 0 to 3
+     - result words sent for pages dispatched to lanes 0 to 3, framing
+       failures included
 
 The counters are 32 bits and wrap. They count in the ``clk`` domain, are
 cleared by the core reset, and are copied together into ring-domain mirrors by
-a repeating snapshot, so the values that one read sees were taken in one
-``clk`` cycle. A counter that increments in the cycle the snapshot is taken
-shows the increment in the next snapshot. A snapshot is at most 12
-``ring_clk`` cycles old when read, except after a ring reset (see Resets).
+a repeating snapshot, so every snapshot holds the counts of one ``clk`` cycle,
+and two reads may see different snapshots. A counter counts a page or a result
+word in the ``clk`` cycle after its transfer. A counter that increments in the
+cycle the snapshot is taken shows the increment in the next snapshot. A
+snapshot is at most 12 ``ring_clk`` cycles old when read, except after a ring
+reset (see Resets).
 
 ``CONTROL`` lives in the ring domain and is copied to the core by a repeating
-handshake. A write reaches dispatch at most 12 ``ring_clk`` cycles after the
-data word is taken. Pages dispatched before that use the old value; a page
-already dispatched keeps its lane whatever the new mask says, and a disabled
-engine finishes every page already dispatched. Because a page may be
-dispatched before its beats arrive, an idle engine already holds one
-dispatched page for each enabled lane, so a new mask decides the lane of the
-fifth page after an idle period at the earliest.
+handshake. A write reaches dispatch and both ``tready`` outputs at most 12
+``ring_clk`` cycles after the data word is taken. Pages dispatched before that
+use the old value; a page already dispatched keeps its lane whatever the new
+mask says, and a disabled engine finishes every page already dispatched.
+Because a page may be dispatched before its beats arrive, an idle engine
+already holds one dispatched page for each enabled lane, so a new mask decides
+the lane of the fifth page after an idle period at the earliest.
 
 Resets
 ------
@@ -487,7 +497,8 @@ A core reset (``rst_n`` low) stops both streams at once (``src_tready`` and
 sent, clears ``res_valid``, the counters and the lanes, and keeps
 ``CONTROL``. After the reset the core's copy of ``CONTROL`` reads engine
 disabled until the first copy from the ring domain lands, at most 12
-``ring_clk`` cycles plus 4 ``clk`` cycles after the release, so both
+``ring_clk`` cycles plus 4 ``clk`` cycles after the later of the releases of
+``rst_n`` and ``ring_rst_n``, with ``ring_clk`` running, so both
 ``tready`` stay low until then and the first page already sees the kept lane
 mask. A core reset restarts the pairing of the two streams: the first source
 page and the first compressed page after the release are paired. Both senders
@@ -500,7 +511,8 @@ drops every ring word that arrives while it is asserted (``ring_out_valid``
 low), and leaves pages in flight and the counters alone. After its release the
 node drops words until the next word with the first flag, so a data word is
 never taken as a command. The core keeps its copy of ``CONTROL`` until the
-copy of the restored value lands.
+copy of the restored value lands, at most 12 ``ring_clk`` cycles plus 4
+``clk`` cycles after the release.
 
 A ring reset can cut a request in two. When it is asserted after a node has
 forwarded a command word and before the data word, the command goes on down
@@ -579,7 +591,8 @@ order that the top sent them.
      - description
    * - ``clk``, ``rst_n``
      - in
-     - core clock, and the synchronized core reset registered at the top
+     - core clock, and the synchronized core reset registered at the top;
+       inputs are taken from the first ``clk`` edge at which ``rst_n`` is high
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - scan, as at the top
@@ -636,7 +649,9 @@ A lane is busy from the first beat of a page that it takes, on either
 stream, until its ``res_valid``. It reports no result before it has taken all
 256 source beats of the page, so a late first source beat never starts a
 phantom page. ``abort`` makes a busy lane drop its page and report
-``res_valid`` with code 0 and offset 0. An idle lane ignores ``abort``, so the
+``res_valid`` with code 0 and offset 0, unless the lane samples ``abort`` at
+one of the two ``clk`` edges before the edge at which its ``res_valid`` rises;
+then it reports the page's own result. An idle lane ignores ``abort``, so the
 top sends ``abort`` only after it has sent the page's first source beat or
 first compressed transfer (an abort in the same cycle as that beat counts), and
 holds a framing fault found earlier until then. While idle, the lane drops source beats

@@ -339,7 +339,8 @@ Budgets
 All-literal page
 ~~~~~~~~~~~~~~~~
 
-The specification asks for an all-literal page in under 5,000 cycles per lane.
+The specification asks for an all-literal page of one dynamic block in under
+5,000 cycles per lane.
 
 .. list-table::
    :header-rows: 1
