@@ -675,11 +675,10 @@ registers facing it (the plan's limit is 210 ps), and the flat timing
 across the hierarchy passes with setup +29.5 ps at SS and hold +36.4 ps
 across the boundary at FF.
 
-The lane's mutant score is one mutant above its bar (26 of 30, and 19 of 20
-in control logic). Mutant 23 counts as a survivor because sign-off's
-equivalence proof for it does not end within its fixed CPU limit; the
-project's own reset-order test shows, over its pages, why the lost reset
-reaches no port.
+The lane's mutant score is close to its bar of 85%: 27 of 30 when sign-off's
+equivalence proof of mutant 23 ends within its fixed CPU limit, and 26 of 30
+when it does not; 19 of 20 in control logic. The project's own reset-order
+test shows, over its pages, why mutant 23's lost reset reaches no port.
 
 Every timing, power and IR figure rests on the typical-only views of the
 SRAM macros and is an estimate.

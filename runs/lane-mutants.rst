@@ -252,3 +252,32 @@ reason written for this draw. Sign-off notes that nothing fails under it,
 because the score passes without the proof; the row records that the proof
 sign-off relies on for mutant 23 still cannot end within its fixed limit, and
 that one more survivor would take the lane below the bar.
+
+The pending row removed (release 1.3)
+-------------------------------------
+
+Sign-off's rule for open items is that a row under which nothing fails must
+be removed, and the row ``cve_lane:mutants:all`` answered no failure: the
+lane passes both bars with mutant 23 counted as a survivor. Keyed to the
+whole ``all`` item, the row would also have turned a real drop of the score
+(one more survivor, 25 of 30) into ``SIGNOFF OPEN`` with exit status 0, so
+that ``make ci`` passed a regression of the lane's checking. It was removed
+in ``ccfd21e``; ``signoff/pending`` holds no row.
+
+``signoff run signoff/cve_lane.toml --only mutants`` on ``ccfd21e``, with
+its own output folder, while the release run's synthesis shared the machine:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 138 s
+   all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   survivors 1, 10, 16 (all) and 108 (control)
+
+This time the equivalence proof of mutant 23 ended within its limit and the
+mutant counts as equivalent, so the lane scores 27 of 30. In the runs before
+(release 1.2's, R12's record run, and the run that asked for the row's
+removal on ``aa506a4``) the proof ran out and the lane scored 26 of 30. The
+same draw passes either way; which of the two a run gives depends on whether
+the proof ends within its fixed CPU time, which this project does not
+control. The survivors and the arguments above are unchanged.

@@ -185,18 +185,18 @@ levels. `make signoff` took 1 h 55 min on eight threads for release 1.2.
   plan's size is corrected to the measured one (`doc/plan.rst`, Planned size,
   corrected); most of the difference is the lane decoder's registers and one
   hold delay cell on each stitched scan input.
-- The lane's mutant score is one mutant above the bar: 26 of 30 drawn
-  mutants (86.7%, at least 85%) and 19 of 20 in control logic (95%, at
-  least 70%) at 8 bytes, and one more survivor fails the check. Four
-  survivors (1, 10, 16 and 108) change nothing that reaches the lane's ports
-  under any inputs, because each mutated value is read only in cycles or
-  bits where it equals the real one, so no test can catch them (run record
-  Lane mutant survivors). The fifth, mutant 23, the lost reset of
-  `u_decoder.no_distance`, counts as a survivor because sign-off's
-  equivalence proof for it runs out of its fixed CPU limit (16 s for pdr,
-  20 s for dprove). The own check `make reset-order` shows why its reset
-  value reaches no port: over the latency test's pages every read of the
-  register comes after a tree swap has written it (4,112 reads), a
+- The lane's mutant score is close to its bar: 27 of 30 drawn mutants
+  (90%, at least 85%) when sign-off's equivalence proof of mutant 23 ends
+  within its fixed CPU limit (16 s for pdr, 20 s for dprove), and 26 of 30
+  (86.7%) when it does not, as in release 1.2's run; 19 of 20 in control
+  logic (95%, at least 70%) either way. Two more survivors fail the check,
+  or one when the proof runs out. Four survivors (1, 10, 16 and 108) change
+  nothing that reaches the lane's ports under any inputs, because each
+  mutated value is read only in cycles or bits where it equals the real
+  one, so no test can catch them (run record Lane mutant survivors).
+  Mutant 23 is the lost reset of `u_decoder.no_distance`; the own check
+  `make reset-order` shows, over the latency test's pages, every read of
+  the register come after a tree swap has written it (4,112 reads), a
   simulation and not a proof.
 - The timing models that `write_timing_model` writes keep one arc a pin, from
   the latest path, so each corner also has an early model
