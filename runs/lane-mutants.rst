@@ -176,8 +176,8 @@ wrong. The pdr proof took 8.78 s and 5.98 s in release 1.0's lane runs, and
 ran out of its 16 s in a local CI run on an otherwise idle machine, where
 the lane then scored 25 of 30 against 85%. The row
 ``cve_lane:mutants:all`` in ``signoff/pending`` (reason starting ``tool:``)
-records this; where the proof ends in time, the check passes and the tool
-notes that nothing fails under the row.
+recorded this until it was removed (below); where the proof ended in time,
+the check passed and the tool noted that nothing failed under the row.
 
 The project's own check that stands in is ``make reset-order``
 (``tests/reset_order/run.sh``, in CI and in ``make signoff``). It binds a
@@ -247,10 +247,10 @@ an empty log, so the tool counted the mutant as a survivor. No new survivor
 appeared, so no test was added for one. With mutant 23 a survivor the lane
 still scores 26 of 30, one mutant above the bar.
 
-The tool row ``cve_lane:mutants:all`` stays in ``signoff/pending`` with its
-reason written for this draw. Sign-off notes that nothing fails under it,
-because the score passes without the proof; the row records that the proof
-sign-off relies on for mutant 23 still cannot end within its fixed limit, and
+The tool row ``cve_lane:mutants:all`` stayed in ``signoff/pending`` with its
+reason written for this draw. Sign-off noted that nothing failed under it,
+because the score passed without the proof; the row recorded that the proof
+sign-off relied on for mutant 23 could not end within its fixed limit, and
 that one more survivor would take the lane below the bar.
 
 The pending row removed (release 1.3)

@@ -22,7 +22,8 @@ chain, four-state reset, match latency and match throughput on the RTL and
 on the lane's netlist, the lane decoder's reset order, the floorplan
 outline, the targets, the clock trees, flat timing at SS and FF and the
 timing models. `signoff run --release` then gave SIGNOFF PASS at both levels
-(`runs/closure-release-1-2.rst`). `signoff/pending` holds no row.
+(`runs/closure-release-1-2.rst`). Sign-off has no open row in
+`signoff/pending`.
 
 Release 1.1 (`MATCH_BYTES` at 4) stays buildable from commit `a63f294`.
 
