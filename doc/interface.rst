@@ -496,13 +496,14 @@ A core reset (``rst_n`` low) stops both streams at once (``src_tready`` and
 ``cmp_tready`` low), drops every page in flight and every result not yet
 sent, clears ``res_valid``, the counters and the lanes, and keeps
 ``CONTROL``. After the reset the core's copy of ``CONTROL`` reads engine
-disabled until the first copy from the ring domain lands, at most 12
-``ring_clk`` cycles plus 4 ``clk`` cycles after the later of the releases of
-``rst_n`` and ``ring_rst_n``, with ``ring_clk`` running, so both
-``tready`` stay low until then and the first page already sees the kept lane
-mask. A core reset restarts the pairing of the two streams: the first source
-page and the first compressed page after the release are paired. Both senders
-must be reset or flushed with the core and resume at the first beat of a page.
+disabled until the first copy from the ring domain lands, so both ``tready``
+stay low until then and the first page already sees the kept lane mask. That
+copy reaches dispatch and both ``tready`` outputs at most 12 ``ring_clk``
+cycles plus 4 ``clk`` cycles after the later of the releases of ``rst_n`` and
+``ring_rst_n``, with ``ring_clk`` running. A core reset restarts the pairing
+of the two streams: the first source page and the first compressed page after
+the release are paired. Both senders must be reset or flushed with the core
+and resume at the first beat of a page.
 A sender that carries on with a page it had begun leaves the two streams
 mispaired, and every later page fails, until the next core reset.
 
@@ -511,8 +512,9 @@ drops every ring word that arrives while it is asserted (``ring_out_valid``
 low), and leaves pages in flight and the counters alone. After its release the
 node drops words until the next word with the first flag, so a data word is
 never taken as a command. The core keeps its copy of ``CONTROL`` until the
-copy of the restored value lands, at most 12 ``ring_clk`` cycles plus 4
-``clk`` cycles after the release.
+copy of the restored value lands, which reaches dispatch and both ``tready``
+outputs at most 12 ``ring_clk`` cycles plus 4 ``clk`` cycles after the
+release.
 
 A ring reset can cut a request in two. When it is asserted after a node has
 forwarded a command word and before the data word, the command goes on down
